@@ -128,8 +128,8 @@ complete before it and before the page in progress. This never waits on beats
 that the DMA has not sent, so it cannot hang.
 
 The queue holds four entries: a page (tag), a configuration packet (tag, read
-or write, address, write data) or a reserved beat, which is only counted. At full load at most two pages are in
-flight past the ingress.
+or write, address, write data) or a reserved beat, which is only counted. At
+full load at most two pages are in flight past the ingress.
 
 Line analyzer
 =============
