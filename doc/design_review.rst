@@ -107,7 +107,9 @@ Bench runs are named by their plusargs (``test=NAME``).
        a core reset.
      - high
      - The ingress takes beats until the page in progress has its beat 63,
-       then holds. ``free_ready`` falls only after the drain.
+       then holds. ``free_ready`` falls at the request, because no page waits
+       for a free and a steady stream of frees would keep the drain from
+       ending.
      - ``test=bist`` (request in mid-page).
    * - S3
      - All 8,192 slots of a class are taken. Waiting for a free stalls the

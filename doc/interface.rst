@@ -420,16 +420,18 @@ the same bits. Outside Shift-IR and Shift-DR, ``tdo`` is 0. Capture-IR loads
      - BYPASS
      - 1-bit bypass
 
-Loading BIST_RUN (Update-IR) requests a BIST. Loading another instruction
-withdraws the request, and loading BIST_RUN again requests another run. The
-request acts only once the bitmap fill after reset is done.
+Loading BIST_RUN (Update-IR) requests a BIST. The request stays up while
+BIST_RUN is the instruction, and another instruction must be loaded before
+BIST_RUN requests another run. A request that comes before the bitmap fill
+after reset is done waits for it.
 
-A requested BIST first lets the page in progress finish entering (up to its beat
-63), then holds ``ingress_ready`` low, waits for every page and configuration
-packet already taken to leave as a descriptor or reply and for the free queue to
-empty, holds ``free_ready`` low and then tests every macro. It takes about
-2,700 cycles of ``clk`` after the drain. ``desc_valid`` stays low during the
-test.
+A requested BIST holds ``free_ready`` low at once, lets the page in progress
+finish entering (up to its beat 63), then holds ``ingress_ready`` low and waits
+for every page and configuration packet already taken to leave as a descriptor
+or reply. Then it tests every macro, in about 2,700 cycles of ``clk``.
+``desc_valid`` stays low during the test. Frees are held from the start because
+a steady stream of them would keep the allocator busy and the drain would never
+end, while no page ever waits for a free.
 
 Capture-DR of BIST_STATUS takes the done bit as seen through a two-stage
 synchronizer into ``tck``, and the fail bits only when that done bit is 1

@@ -404,10 +404,12 @@ BIST sequence
 1. The TAP instruction BIST_RUN raises a request level, which the core sees
    through a two-stage synchronizer. A rising edge starts the sequence once the
    bitmap fill after reset is done.
-2. The ingress keeps taking beats until the page it has begun has its beat 63,
-   then holds ``ingress_ready`` low.
-3. The core waits until no page is in flight, the free queue and the egress
-   queue are empty and every descriptor has left. Then ``free_ready`` falls.
+2. ``free_ready`` falls at once. A steady stream of frees would otherwise keep
+   the allocator busy, and no page ever waits for a free.
+3. The ingress keeps taking beats until the page it has begun has its beat 63,
+   then holds ``ingress_ready`` low. The core waits until no page is in flight,
+   the free queue and the egress queue are empty and every descriptor has left,
+   for 16 cycles in a row.
 4. The wrappers switch to BIST, the status clears, and all engines start
    together.
 5. Each engine runs March C- over its whole macro: up (w0); up (r0, w1); up

@@ -113,17 +113,16 @@ module format_selector #(
   // One copy serves the west lanes and one the east lanes, each placed
   // halfway along its half of the bus.
 
-  logic                 half_valid [2];
-  logic [LANE_BITS-1:0] half_lane  [2];
-  logic [6:0]           half_index [2];
-  logic [63:0]          half_data  [2];
-  logic                 half_first [2];
-  logic                 half_last  [2];
-
   for (genvar side = 0; side < 2; side++) begin : gen_bus_stage
-    logic side_select;
-    logic side_valid;
-    logic stage_clk;
+    logic                 side_select;
+    logic                 side_valid;
+    logic                 stage_clk;
+    logic                 half_valid;
+    logic [LANE_BITS-1:0] half_lane;
+    logic [6:0]           half_index;
+    logic [63:0]          half_data;
+    logic                 half_first;
+    logic                 half_last;
 
     if (side == 0) begin : gen_west
       assign side_select = word_lane < LANE_BITS'(WEST_LANES);
@@ -142,18 +141,18 @@ module format_selector #(
 
     always_ff @(posedge clk) begin
       if (core_rst) begin
-        half_valid[side] <= 1'b0;
+        half_valid <= 1'b0;
       end else begin
-        half_valid[side] <= side_valid;
+        half_valid <= side_valid;
       end
     end
 
     always_ff @(posedge stage_clk) begin
-      half_lane[side]  <= word_lane;
-      half_index[side] <= word_index;
-      half_data[side]  <= word_data;
-      half_first[side] <= word_first;
-      half_last[side]  <= word_last;
+      half_lane  <= word_lane;
+      half_index <= word_index;
+      half_data  <= word_data;
+      half_first <= word_first;
+      half_last  <= word_last;
     end
   end
 
@@ -184,12 +183,12 @@ module format_selector #(
       .rst          (core_rst),
       .scan_en      (scan_en),
       .test_mode    (test_mode),
-      .word_valid   (half_valid[SIDE]),
-      .word_lane    (half_lane[SIDE]),
-      .word_index   (half_index[SIDE]),
-      .word_data    (half_data[SIDE]),
-      .word_first   (half_first[SIDE]),
-      .word_last    (half_last[SIDE]),
+      .word_valid   (gen_bus_stage[SIDE].half_valid),
+      .word_lane    (gen_bus_stage[SIDE].half_lane),
+      .word_index   (gen_bus_stage[SIDE].half_index),
+      .word_data    (gen_bus_stage[SIDE].half_data),
+      .word_first   (gen_bus_stage[SIDE].half_first),
+      .word_last    (gen_bus_stage[SIDE].half_last),
       .lane_free    (lane_free[j]),
       .report_valid (report_valid[j]),
       .report_ready (report_ready[j]),
