@@ -260,8 +260,9 @@ Page descriptor:
 
 ZERO, SAME and UNCOMPRESSED pages take no slot, and their class, slot and
 region fields are 0. The cost field holds the estimate that chose the format:
-0 for ZERO, 8 for SAME, and for the others the smaller of the BDI and LZ costs
-(which for UNCOMPRESSED is above 3072).
+0 for ZERO, 8 for SAME, and for the others the smaller of the BDI and LZ costs.
+For UNCOMPRESSED this is above 3072, unless every class from the requested one
+up was full.
 
 Configuration reply:
 
@@ -376,7 +377,7 @@ Reset
    * - Event
      - Effect at the ports
    * - ``rst_n`` low
-     - ``ingress_ready``, ``free_ready`` and ``desc_valid`` fall within three
+     - ``ingress_ready``, ``free_ready`` and ``desc_valid`` fall within four
        cycles and stay low. Pages, frees, descriptors and replies not yet taken
        are lost. Registers return to their reset values. A BIST stops and its
        status clears. The TAP is not affected.
