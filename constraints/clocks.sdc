@@ -1,0 +1,14 @@
+# CORE CLOCK
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# TAP CLOCK
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 20 [get_clocks tck]
+set_clock_uncertainty -hold 8 [get_clocks tck]
+
+# BOUNDARY
+# Every input, the clocks included, is driven as from a neighbouring block's output buffer.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]

@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+"""Write run-time Liberty views of the SRAM macros with the specified power estimates and the kit's timing."""
+import argparse
+import pathlib
+import re
+import sys
+
+CLOCK_HZ = 1.5e9
+IDLE_W = 0.05e-3
+
+# Full-access power is reached with every port accessed every cycle. Less the idle share, it is charged as
+# energy on the rising edge of each port's clock while that port is enabled (a 'when' on the clock pin), so
+# it follows the access rate whether or not the clock is gated. The idle share is the leakage.
+# 128x64: (2.0 - 0.05) mW / 1.5 GHz / 2 ports = 0.650 pJ per enabled edge.
+# 64x64:  (1.6 - 0.05) mW / 1.5 GHz / 2 ports = 0.517 pJ per enabled edge.
+# 256x64: (2.4 - 0.05) mW / 1.5 GHz / 1 port  = 1.567 pJ per enabled edge.
+MACROS = {
+    "fakeregfile_128x64": {"full_w": 2.0e-3, "clocks": {"rclk": "ren_in", "wclk": "wen_in"}},
+    "fakeregfile_64x64": {"full_w": 1.6e-3, "clocks": {"rclk": "ren_in", "wclk": "wen_in"}},
+    "fakeram_256x64": {"full_w": 2.4e-3, "clocks": {"clk": "ce_in"}},
+}
+
+
+def energy_pj(macro):
+    spec = MACROS[macro]
+    return (spec["full_w"] - IDLE_W) / CLOCK_HZ / len(spec["clocks"]) * 1e12
+
+
+def pin_groups(text):
+    """Yield (start, end, name) of every pin() and bus() group, by brace matching."""
+    for match in re.finditer(r"\b(?:pin|bus)\((\w+)\)\s*\{", text):
+        depth = 0
+        for index in range(match.end() - 1, len(text)):
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    yield match.start(), index + 1, match.group(1)
+                    break
+
+
+def set_power_values(group, rise, fall):
+    group = re.sub(r'(rise_power\([^)]*\)\s*\{[^}]*?values\s*\()[^)]*(\))',
+                   lambda m: f'{m.group(1)}"{rise}, {rise}"{m.group(2)}', group)
+    group = re.sub(r'(fall_power\([^)]*\)\s*\{[^}]*?values\s*\()[^)]*(\))',
+                   lambda m: f'{m.group(1)}"{fall}, {fall}"{m.group(2)}', group)
+    return group
+
+
+def convert(macro, text):
+    units = re.search(r'leakage_power_unit\s*:\s*"1uW"', text)
+    energy_unit = re.search(r"capacitive_load_unit\s*\(1,pf\)", text) and re.search(r'voltage_unit\s*:\s*"1V"', text)
+    if not units or not energy_unit:
+        raise ValueError(f"{macro}: expected leakage in uW and energy in pJ (V x pF)")
+    clocks = MACROS[macro]["clocks"]
+    energy = f"{energy_pj(macro):.4f}"
+    pieces = []
+    last = 0
+    for start, end, name in pin_groups(text):
+        group = text[start:end]
+        if "internal_power" in group:
+            if name in clocks:
+                group = set_power_values(group, energy, "0.0")
+                group = group.replace("internal_power(){", f'internal_power(){{\n            when : "{clocks[name]}";', 1)
+            else:
+                group = set_power_values(group, "0.0", "0.0")
+        pieces.append(text[last:start])
+        pieces.append(group)
+        last = end
+    pieces.append(text[last:])
+    text = "".join(pieces)
+    missing = [name for name in clocks if f'when : "{clocks[name]}"' not in text]
+    if missing:
+        raise ValueError(f"{macro}: no internal power found on {missing}")
+    text, count = re.subn(r"(?<!default_)cell_leakage_power\s*:\s*[0-9.eE+-]+\s*;", f"cell_leakage_power : {IDLE_W * 1e6:.3f};", text)
+    if count != 1:
+        raise ValueError(f"{macro}: expected one cell_leakage_power, found {count}")
+    note = "Power set to the specification's estimates (abstract SRAM model); timing as in the kit's view."
+    return text.replace('comment : "SRAM";', f'comment : "SRAM. {note}";', 1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("kit_lib_dir", type=pathlib.Path)
+    parser.add_argument("out_dir", type=pathlib.Path)
+    args = parser.parse_args()
+    args.out_dir.mkdir(parents=True, exist_ok=True)
+    for macro in MACROS:
+        text = (args.kit_lib_dir / f"{macro}.lib").read_text()
+        (args.out_dir / f"{macro}.lib").write_text(convert(macro, text))
+        print(f"{macro}: {energy_pj(macro):.3f} pJ per enabled clock edge, {IDLE_W * 1e3:.2f} mW leakage")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
