@@ -22,16 +22,28 @@ module bitmap_ram (
 );
 
   // PORT SELECT
+  // The BIST select is copied into a local register, so the wide multiplexers
+  // below load a register beside them and not the long net from bist_control.
+  // bist_control starts the engines well after it raises the select.
 
+  logic        bist_select;
   logic        select_access;
   logic        select_write;
   logic [7:0]  select_address;
   logic [63:0] select_data;
 
-  assign select_access  = bist_mode ? (bist_write_enable | bist_read_enable) : access;
-  assign select_write   = bist_mode ? bist_write_enable : write;
-  assign select_address = bist_mode ? (bist_write_enable ? bist_write_address : bist_read_address) : address;
-  assign select_data    = bist_mode ? bist_write_data : write_data;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bist_select <= 1'b0;
+    end else begin
+      bist_select <= bist_mode;
+    end
+  end
+
+  assign select_access  = bist_select ? (bist_write_enable | bist_read_enable) : access;
+  assign select_write   = bist_select ? bist_write_enable : write;
+  assign select_address = bist_select ? (bist_write_enable ? bist_write_address : bist_read_address) : address;
+  assign select_data    = bist_select ? bist_write_data : write_data;
 
   // INPUT REGISTERS
 
