@@ -23,17 +23,27 @@ module hash_table_ram (
 );
 
   // BIST SELECT
+  // A local copy of the select drives the multiplexers, so the long net from
+  // bist_control loads one register. The engines start well after the select.
+  logic        bist_select;
   logic        write_request;
   logic [5:0]  write_request_address;
   logic [63:0] write_request_data;
   logic        read_request;
   logic [5:0]  read_request_address;
 
-  assign write_request = bist_mode ? bist_write_enable : write_enable;
-  assign write_request_address = bist_mode ? bist_write_address : write_address;
-  assign write_request_data = bist_mode ? bist_write_data : write_data;
-  assign read_request = bist_mode ? bist_read_enable : read_enable;
-  assign read_request_address = bist_mode ? bist_read_address : read_address;
+  always_ff @(posedge clk) begin
+    if (rst)
+      bist_select <= 1'b0;
+    else
+      bist_select <= bist_mode;
+  end
+
+  assign write_request = bist_select ? bist_write_enable : write_enable;
+  assign write_request_address = bist_select ? bist_write_address : write_address;
+  assign write_request_data = bist_select ? bist_write_data : write_data;
+  assign read_request = bist_select ? bist_read_enable : read_enable;
+  assign read_request_address = bist_select ? bist_read_address : read_address;
 
   // INPUT REGISTERS
   logic        write_enable_q;

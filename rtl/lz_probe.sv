@@ -289,16 +289,25 @@ module lz_probe #(
   assign a_entry_valid = a_parity ? valid_vector_1[a_hash] : valid_vector_0[a_hash];
 
   // MATCH COUNT
+  // The byte's cost (0, 1 or 3) is decided in stage C from the hit and the
+  // 3-bit coverage count, and added in stage D, so the 11-bit sum does not
+  // follow the table compare in one cycle.
   logic [2:0]  match_count;
   logic        match_byte;
-  logic [10:0] cost_total;
   logic [2:0]  previous_count;
   logic        previous_match;
   logic [2:0]  count_next;
   logic        match_next;
   logic        run_start;
-  logic [10:0] cost_next;
+  logic [1:0]  step_next;
   logic        count_clock;
+  logic        d_valid;
+  logic        d_first;
+  logic        d_last;
+  logic        d_parity;
+  logic [1:0]  d_step;
+  logic [10:0] cost_total;
+  logic        sum_clock;
   logic        done_q;
   logic        done_buffer_q;
 
@@ -307,7 +316,7 @@ module lz_probe #(
   assign count_next = c_hit ? 3'd4 : ((previous_count == 3'd0) ? 3'd0 : previous_count - 3'd1);
   assign match_next = count_next != 3'd0;
   assign run_start = match_next & ~previous_match;
-  assign cost_next = (c_first ? 11'd0 : cost_total) + (match_next ? (run_start ? 11'd3 : 11'd0) : 11'd1);
+  assign step_next = match_next ? (run_start ? 2'd3 : 2'd0) : 2'd1;
 
   clock_gate u_count_gate (
     .clk      (clk),
@@ -319,20 +328,43 @@ module lz_probe #(
   always_ff @(posedge count_clock) begin
     match_count <= count_next;
     match_byte <= match_next;
-    cost_total <= cost_next;
-    done_buffer_q <= c_parity;
+    d_step <= step_next;
+    d_first <= c_first;
+    d_last <= c_last;
+    d_parity <= c_parity;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      d_valid <= 1'b0;
+    else
+      d_valid <= c_valid;
+  end
+
+  // COST SUM
+
+  clock_gate u_sum_gate (
+    .clk      (clk),
+    .enable   (d_valid),
+    .scan_en  (scan_en),
+    .gated_clk(sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    cost_total <= (d_first ? 11'd0 : cost_total) + {9'd0, d_step};
+    done_buffer_q <= d_parity;
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       done_q <= 1'b0;
     else
-      done_q <= c_valid & c_last;
+      done_q <= d_valid & d_last;
   end
 
   assign done = done_q;
   assign done_buffer = done_buffer_q;
   assign cost = cost_total;
-  assign busy = active | a_valid | b_valid | c_valid | done_q | (|fetch_valid) | prologue_pending;
+  assign busy = active | a_valid | b_valid | c_valid | d_valid | done_q | (|fetch_valid) | prologue_pending;
 
 endmodule
