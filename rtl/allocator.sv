@@ -325,7 +325,6 @@ module allocator #(
   assign first_bit_group = lowest_of_8(bit_any);
   assign first_bit       = {first_bit_group, bit_index[first_bit_group]};
 
-  assign read_macro = (engine_state == FREE_MODIFY) ? free_class[1] : chosen_class[1];
   assign read_word  = read_macro ? read_data[1] : read_data[0];
 
   // REFILL PATTERN
@@ -513,6 +512,13 @@ module allocator #(
     end
     if (start_op) begin
       chosen_class <= class_choice;
+    end
+    // The macro that the engine reads is registered as the operation starts, so
+    // the 64-bit word select does not wait for a state decode.
+    if (engine_state == FREE_CHECK) begin
+      read_macro <= free_class[1];
+    end else if (engine_state == ALLOC_GROUP) begin
+      read_macro <= chosen_class[1];
     end
     if (engine_state == ALLOC_GROUP) begin
       for (int group = 0; group < 8; group++) begin

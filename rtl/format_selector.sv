@@ -352,7 +352,15 @@ module format_selector #(
   logic [MACROS-1:0] status_fail;
   logic              datapath_busy;
 
-  assign datapath_busy = ingress_busy | (|lane_busy) | selector_busy | allocator_busy;
+  // The busy flags come from every lane along the block, so their sum is
+  // registered once ahead of bist_control, which waits for 16 quiet cycles.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      datapath_busy <= 1'b1;
+    end else begin
+      datapath_busy <= ingress_busy | (|lane_busy) | selector_busy | allocator_busy;
+    end
+  end
 
   bist_control #(
     .LANES (LANES)
