@@ -1,0 +1,67 @@
+==========
+Runs table
+==========
+
+One row a run that was kept. Slack is setup at SS in ``func`` with 5% OCV and
+20 ps uncertainty, in ps; hold is with ideal clocks until the tree exists.
+Area is standard cells and macros, in um2. Records of the runs that decided
+something are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+     - Record
+   * - S01
+     - 89c1129
+     - synthesis, 8 and 4 lanes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 54,988 / 34,033
+     - \-
+     - ``lanes.rst``
+   * - P01
+     - 914e1da
+     - placement
+     - -91.65
+     - -1113.81
+     - -8.36
+     - \-
+     - \-
+     - 59,348
+     - 18,040
+     - ``placement_paths.rst``
+   * - P02
+     - 89c1129
+     - placement
+     - -17.51
+     - -87.40
+     - -5.98
+     - \-
+     - \-
+     - 59,264
+     - \-
+     - ``placement_paths.rst``
+   * - P03
+     - 9b717bf
+     - placement
+     - -11.55
+     - -13.57
+     - -8.51
+     - \-
+     - \-
+     - 59,188
+     - 18,058
+     - ``placement_paths.rst``
