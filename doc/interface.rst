@@ -211,12 +211,13 @@ gets a reply with the error bit set and data 0.
      - (none)
      - \-
      - \-
-     - reads as error
+     - any access gets an error reply
    * - 4 to 7
      - REGION0 to REGION3
      - RW
      - 0
-     - 15:0 region number, 29:16 region size in slots; others read 0
+     - 15:0 region number, 29:16 region size in slots as written; others
+       read 0
    * - 8 to 11
      - FREE0 to FREE3
      - RO
@@ -286,6 +287,9 @@ Configuration reply:
    * - 127
      - 1
 
+An error reply echoes bits 7:0 of the packet's address and its read or write
+type.
+
 Formats and costs
 =================
 
@@ -312,7 +316,8 @@ LZ
   ``s[S-1]``. Start with 64 empty table entries. For ``p`` = 0 to ``S``-4 in
   turn, let ``x = s[p] + 2^8 s[p+1] + 2^16 s[p+2] + 2^24 s[p+3]`` and ``h =
   x[5:0] ^ x[11:6] ^ x[17:12] ^ x[23:18] ^ x[29:24] ^ x[31:30]``. Position ``p``
-  is a hit if entry ``h`` holds ``x``; then entry ``h`` takes ``x``. Positions
+  is a hit if entry ``h`` holds ``x``. Then, hit or not, entry ``h`` takes
+  ``x``. Positions
   ``S``-3 to ``S``-1 are never hits. With ``c = 0`` before position 0, at each
   position ``c`` becomes 4 on a hit and ``max(c-1, 0)`` otherwise; the byte is
   a match byte when ``c > 0``. The lane cost is the number of literal (not
@@ -349,7 +354,8 @@ Free port
 
 A free marks the slot free again. It is ignored, with no other effect, when:
 
-- its region is not the class's current region (counted as a stale free);
+- its region is not the class's current region (counted as a stale free, even
+  if the slot would also be invalid);
 - the slot is at or above the region's size, or is already free (counted as an
   invalid free).
 
