@@ -31,7 +31,7 @@
   ],
   "bench": {
     "top": "format_selector_tb",
-    "files": ["tb/format_selector_tb.sv"],
+    "files": ["tb/format_selector_tb_pkg.sv", "tb/format_selector_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
