@@ -40,6 +40,7 @@
       "+test=idle",
       "+test=quarter",
       "+test=random",
+      "+test=formats",
       "+test=config",
       "+test=allocator",
       "+test=reset",
