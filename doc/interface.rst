@@ -138,7 +138,7 @@ consecutive cycles, and configuration packets may come between them.
 
 The block takes at most one beat every 64/``LANES`` cycles on average (8 at 8
 lanes), with two beats of buffering, so one page every 512 cycles (1024 at 4
-lanes) at full load.
+lanes) at full load. From idle it takes two beats in consecutive cycles.
 
 Configuration packets
 =====================

@@ -116,6 +116,7 @@ module format_selector_tb;
   int               outputs_checked = 0;
   int               frees_taken = 0;
   longint           free_taken_cycles[$];
+  longint           beat_taken_cycles[$];
   page_t            page;
 
   // Descriptor port readiness
@@ -256,6 +257,7 @@ module format_selector_tb;
       return;
 
     offering = 0;
+    beat_taken_cycles.push_back(cycle);
     if (cycle == ingress_up_cycle)
       ingress_first_cycle_taken = 1;
     if (bist_request_cycle > 0 && cycle > bist_request_cycle + 20 && offered.kind == TYPE_PAGE && !assembler.page_open())
@@ -702,6 +704,44 @@ module format_selector_tb;
       tap_walk("111110");
     endtask
 
+    // CHECKED TAP SEQUENCES
+    // Steps are queued against the model, which predicts every tdo sample.
+    tap_model   model;
+    tap_step_t  model_steps[$];
+    bit         model_expected[$];
+    tap_state_e model_states[$];
+
+    function automatic void model_step(bit tms_value, bit tdi_value);
+      model_expected.push_back(model.tdo());
+      model_states.push_back(model.state);
+      tap_add(model_steps, tms_value, tdi_value, model.shifting());
+      model.edge_taken(tms_value, tdi_value);
+    endfunction
+
+    // tdi is 1 in Shift-IR, so a partial or full shift never forms BIST_RUN.
+    function automatic void model_tms(string pattern);
+      for (int index = 0; index < pattern.len(); index++)
+        model_step(pattern[index] == "1", model.state == TAP_SHIFT_IR ? 1'b1 : 1'($urandom));
+    endfunction
+
+    // count shift edges, the last with tms 1
+    function automatic void model_shift(logic [63:0] bits, int count);
+      for (int index = 0; index < count; index++)
+        model_step(index == count - 1, bits[index]);
+    endfunction
+
+    task automatic model_check(string what);
+      bit shifted[$];
+
+      tap_run(model_steps, shifted);
+      foreach (shifted[index])
+        if (shifted[index] !== model_expected[index])
+          fail($sformatf("%s: tdo before edge %0d (in %s) is %b, expected %b", what, index,
+                         model_states[index].name(), shifted[index], model_expected[index]));
+      model_expected = {};
+      model_states = {};
+    endtask
+
     // From Run-Test/Idle back to Run-Test/Idle.
     task automatic tap_instruction(logic [3:0] code);
       tap_step_t steps[$];
@@ -1026,11 +1066,32 @@ module format_selector_tb;
       stall(1100);
       wait_drained(vector_pages * 1500 + 20000);
       stall_percent = 0;
+
+      // The DMA pauses after the first beat of every segment. The buffers still hold noise from
+      // two pages back, so a probe that ran ahead of the segment's writes would miscount.
+      phase = "ingress stalls inside segments";
+      for (int index = 0; index < 4; index++) begin
+        if (index < 2) begin
+          make_page(PAGE_NOISE, 0);
+          queue_page(0);
+          continue;
+        end
+        make_page(PAGE_TEXT, 40);
+        for (int lane = 0; lane < lanes; lane++) begin
+          queue_beats(16'(index), lane * (64 / lanes), lane * (64 / lanes), 0);
+          queue_beats(16'(index), lane * (64 / lanes) + 1, (lane + 1) * (64 / lanes) - 1, 150);
+        end
+      end
+      wait_drained(4 * 2000 + 3000);
+      for (int index = page_outputs.size() - 2; index < page_outputs.size(); index++)
+        if (page_outputs[index][82:80] != FORMAT_LZ)
+          fail($sformatf("a text page with stalled segments gave %s; it must be LZ", describe(page_outputs[index])));
       $display("backpressure: %0d pages, longest desc_ready stall %0d cycles", page_done.size(), longest_stall);
     endtask
 
     task automatic test_config();
       logic [63:0] value;
+      int first;
 
       start_up();
       phase = "register reads";
@@ -1109,10 +1170,24 @@ module format_selector_tb;
       queue_page(0);
       void'(queue_read(8'd1));
       wait_drained(6000);
+
+      // With both line registers empty the ingress takes two page beats in a row.
+      phase = "two beats of buffering";
+      wait_cycles(100);
+      first = beat_taken_cycles.size();
+      make_page(PAGE_DELTA, 100);
+      queue_page(0);
+      wait_drained(3000);
+      if (beat_taken_cycles[first + 1] - beat_taken_cycles[first] != 1)
+        fail($sformatf("from idle the second beat of a page was taken %0d cycles after the first, expected 1",
+                       beat_taken_cycles[first + 1] - beat_taken_cycles[first]));
     endtask
 
     task automatic test_allocator();
       logic [63:0] value;
+      int first;
+      int position;
+      int holes[$];
       int classes_in_turn [7] = '{0, 0, 0, 1, 1, 2, 3};
 
       start_up();
@@ -1214,6 +1289,44 @@ module format_selector_tb;
         void'(queue_read(8'(address)));
       void'(queue_read(8'd2));
       wait_drained(3000);
+
+      // Sixty-six allocations in a row cross from word 0 into word 1 of the bitmap. The holes
+      // freed next take every bit position of a word once, positions 0 and 1 in word 1, and
+      // come back lowest first.
+      phase = "consecutive allocations";
+      void'(queue_write(8'd4, 64'h0000_0000_03E8_0155));
+      wait_drained(3000);
+      first = page_outputs.size();
+      for (int index = 0; index < 66; index++) begin
+        make_class_page(0);
+        queue_page(0);
+      end
+      wait_drained(66 * 600 + 3000);
+      for (int index = 0; index < 66; index++)
+        check_slot(page_outputs[first + index], 0, 16'h0155, index, "consecutive allocation");
+
+      phase = "holes";
+      for (int round = 0; round < 8; round++) begin
+        holes = {};
+        for (int index = 0; index < 8; index++) begin
+          position = (29 * (8 * round + index) + 7) % 64;
+          holes.push_back(position < 2 ? 64 + position : position);
+        end
+        foreach (holes[index])
+          queue_free(0, holes[index], 16'h0155, 0, 1);
+        wait_drained(2000);
+        holes.sort();
+        if (round == 7)
+          holes.push_back(66);
+        first = page_outputs.size();
+        foreach (holes[index]) begin
+          make_class_page(0);
+          queue_page(0);
+        end
+        wait_drained(holes.size() * 600 + 3000);
+        foreach (holes[index])
+          check_slot(page_outputs[first + index], 0, 16'h0155, holes[index], "allocation into a hole");
+      end
       $display("allocator: %0d pages, %0d frees, at most %0d open orders", page_done.size(), frees_taken, board.widest);
     endtask
 
@@ -1299,6 +1412,126 @@ module format_selector_tb;
       queue_page(0);
       void'(queue_read(8'd1));
       wait_drained(3000);
+      test_tap_states();
+    endtask
+
+    task automatic test_tap_states();
+      logic [3:0] codes [3] = '{IR_IDCODE, IR_BYPASS, IR_BIST_STATUS};
+      string paths [TAP_STATES] = '{"111", "", "1", "10", "100", "101", "1010", "10101", "1011", "11", "110",
+                                    "1100", "1101", "11010", "110101", "11011"};
+      int burst;
+      bit tms_value;
+
+      phase = "TAP state walk";
+      model = new(lanes);
+      model_tms("111110");
+      model_check("reset by tms");
+
+      // Update-IR and Update-DR each go straight on to Select-DR-Scan; the shifts run past the
+      // register so that tdi shows up behind it.
+      foreach (codes[index]) begin
+        model_tms("1100");
+        model_shift(64'(codes[index]), 4);
+        model_tms("1100");
+        model_shift({$urandom, $urandom}, model.data_length() + 8);
+        model_tms("1100");
+        model_shift({$urandom, $urandom}, model.data_length() + 8);
+        model_tms("10");
+      end
+      model_check("Update-IR and Update-DR to Select-DR-Scan");
+
+      // A shift broken by Pause and resumed through Exit2, for the instruction and the data.
+      model_tms("1100");
+      model_step(0, IR_BYPASS[0]);
+      model_step(1, IR_BYPASS[1]);
+      model_tms("0010");
+      model_step(0, IR_BYPASS[2]);
+      model_step(1, IR_BYPASS[3]);
+      model_tms("01100");
+      model_tms("100");
+      model_shift({$urandom, $urandom}, 3);
+      model_tms("0010");
+      model_shift({$urandom, $urandom}, 4);
+      model_tms("0110");
+      model_check("Pause and Exit2 back to Shift");
+
+      // Five tms 1 reach Test-Logic-Reset from every state; BYPASS is loaded first so that the
+      // data read after it shows the instruction reset to IDCODE.
+      for (int target = 0; target < TAP_STATES; target++) begin
+        model_tms("1100");
+        model_shift(64'(IR_BYPASS), 4);
+        model_tms("10");
+        model_tms(paths[target]);
+        if (model.state != tap_state_e'(target))
+          fail($sformatf("path %s leads the bench's TAP model to %s", paths[target], model.state.name()));
+        model_tms("111110");
+        model_tms("100");
+        model_shift({$urandom, $urandom}, 4);
+        model_tms("10");
+      end
+      model_check("reset by five tms 1 from every state");
+
+      // Random walk, with bursts of five tms 1; an Update-IR of BIST_RUN is steered away.
+      burst = 0;
+      for (int step = 0; step < 400; step++) begin
+        if (burst == 0 && $urandom_range(15) == 0)
+          burst = 5;
+        if (burst > 0) begin
+          tms_value = 1;
+          burst--;
+        end else if (model.shifting())
+          tms_value = $urandom_range(3) == 0;
+        else
+          tms_value = $urandom_range(1);
+        if (model.loads_bist_run(tms_value))
+          tms_value = 0;
+        model_step(tms_value, 1'($urandom));
+        if (model_steps.size() == 100)
+          model_check("random TAP walk");
+      end
+      model_tms("111110");
+      model_check("random TAP walk");
+      if (model.transitions_missed() > 0)
+        fail($sformatf("the TAP walk left %0d of the 32 state transitions untried", model.transitions_missed()));
+      check_idcode();
+    endtask
+
+    task automatic check_slot(logic [127:0] descriptor, int size_class, logic [15:0] region, int slot, string what);
+      if ((descriptor[82:80] != FORMAT_BDI && descriptor[82:80] != FORMAT_LZ) || descriptor[84:83] != size_class
+          || descriptor[113:98] != region || descriptor[97:85] != slot)
+        fail($sformatf("%s: got %s, expected class %0d slot %0d of region %0d", what, describe(descriptor), size_class,
+                       slot, region));
+    endtask
+
+    task automatic test_formats();
+      int costs[$];
+      int cost;
+      int first;
+      request_t request;
+
+      test_vectors("formats", 0, 0);
+
+      // Every line's size hangs on its own first word, and neighbours differ in how it fits.
+      phase = "base-delta edge lines";
+      first = page_outputs.size();
+      for (int shift = 0; shift < 6; shift++) begin
+        cost = maker.make_edge_page(shift);
+        if (cost < 0)
+          fail("could not build a line of a base-delta edge page");
+        request = '{default: 0};
+        judge_page(maker.page, lanes, request);
+        if (request.format != FORMAT_BDI || request.cost != cost)
+          fail($sformatf("edge page %0d: BDI cost %0d must win, the model gives %s %0d", shift, cost,
+                         format_name(request.format), request.cost));
+        page = maker.page;
+        queue_page(0);
+        costs.push_back(cost);
+      end
+      wait_drained(6 * 700 + 3000);
+      foreach (costs[index])
+        if (page_outputs[first + index][82:80] != FORMAT_BDI || page_outputs[first + index][126:114] != costs[index])
+          fail($sformatf("edge page %0d: got %s, expected BDI cost %0d", index, describe(page_outputs[first + index]),
+                         costs[index]));
     endtask
 
     // Waits until the BIST request has closed the free port, the page in progress has entered and
@@ -1448,7 +1681,7 @@ module format_selector_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "workload", "backpressure": watchdog_cycles = 120000;
-      "random", "formats": watchdog_cycles = 150000;
+      "random", "formats", "allocator", "reset": watchdog_cycles = 150000;
       default: watchdog_cycles = 60000;
     endcase
     case (test_name)
@@ -1456,7 +1689,7 @@ module format_selector_tb;
       "idle": tests.test_idle();
       "quarter": tests.test_quarter();
       "random": tests.test_vectors("random", 25, 4);
-      "formats": tests.test_vectors("formats", 0, 0);
+      "formats": tests.test_formats();
       "backpressure": tests.test_backpressure();
       "config": tests.test_config();
       "allocator": tests.test_allocator();

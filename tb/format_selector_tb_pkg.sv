@@ -314,6 +314,10 @@ package format_selector_tb_pkg;
   localparam int PAGE_DELTA = 4;     // lines of words close to a base
   localparam int PAGE_NOISE = 5;
 
+  localparam int EDGE_BASE4_DELTA1 = 0;
+  localparam int EDGE_BASE4_DELTA2 = 1;
+  localparam int EDGE_BASE2_DELTA1 = 2;
+
   class page_maker;
     page_t page;
     int lanes;
@@ -403,6 +407,78 @@ package format_selector_tb_pkg;
         default: return make_class(2);
       endcase
       return 1;
+    endfunction
+
+    // BASE-DELTA EDGES
+    static function longint offset_inside(longint limit);
+      return longint'($urandom_range(2 * limit - 1, 0)) - limit;
+    endfunction
+
+    static function longint offset_outside(longint limit, longint largest);
+      longint magnitude;
+
+      magnitude = longint'($urandom_range(largest - 1, limit));
+      return $urandom_range(1) ? magnitude : -magnitude - 1;
+    endfunction
+
+    // A line whose size hangs on the first word's own upper elements. Every other word fits the
+    // kind, and w0 either fits it too or just misses it. Returns the size the line must get.
+    static function int make_edge_line(int kind, bit first_fits, output line_t line);
+      logic [31:0] base;
+      logic [15:0] narrow_base;
+      int expected;
+
+      expected = -1;
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        base = $urandom;
+        narrow_base = 16'($urandom);
+        case (kind)
+          EDGE_BASE4_DELTA1: begin
+            for (int element = 2; element < 16; element++)
+              line[32*element +: 32] = base + 32'(offset_inside(128));
+            line[31:0] = base;
+            line[63:32] = base + 32'(first_fits ? offset_inside(128) : offset_outside(128, 32768));
+            expected = first_fits ? 20 : 36;
+          end
+          EDGE_BASE4_DELTA2: begin
+            for (int element = 2; element < 16; element++)
+              line[32*element +: 32] = base + 32'(offset_inside(32768));
+            line[31:0] = base;
+            line[63:32] = base + 32'(first_fits ? offset_inside(32768) : offset_outside(32768, 1 << 30));
+            expected = first_fits ? 36 : 64;
+          end
+          default: begin
+            for (int element = 1; element < 32; element++)
+              line[16*element +: 16] = narrow_base + 16'(offset_inside(128));
+            line[15:0] = narrow_base;
+            if (!first_fits)
+              line[16*$urandom_range(3, 1) +: 16] = narrow_base + 16'(offset_outside(128, 32768));
+            expected = first_fits ? 34 : 64;
+          end
+        endcase
+        if (line_size(line) == expected)
+          return expected;
+      end
+      return -1;
+    endfunction
+
+    // Lines cycle through the six edge cases, so neighbouring lines never share a first-word
+    // verdict. Returns the BDI cost, or -1 if a line could not be built.
+    function int make_edge_page(int shift);
+      int kinds [3] = '{EDGE_BASE4_DELTA1, EDGE_BASE2_DELTA1, EDGE_BASE4_DELTA2};
+      int choice;
+      int size;
+      int total;
+
+      total = 32;
+      for (int line = 0; line < 64; line++) begin
+        choice = (line + shift) % 6;
+        size = make_edge_line(kinds[choice / 2], choice % 2 == 0, page[line]);
+        if (size < 0)
+          return -1;
+        total += size;
+      end
+      return total;
     endfunction
   endclass
 
@@ -639,6 +715,122 @@ package format_selector_tb_pkg;
       foreach (states[index])
         while (states[index].applied < frees.size())
           states[index].apply_free(frees[states[index].applied].data);
+    endfunction
+  endclass
+
+  // TEST ACCESS PORT MODEL
+  // IEEE 1149.1 states and the registers seen at tdo, for checking every sampled bit.
+  typedef enum int {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR,
+    TAP_EXIT2_DR, TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR,
+    TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_e;
+
+  localparam int TAP_STATES = 16;
+
+  class tap_model;
+    tap_state_e  state;
+    logic [3:0]  instruction_shift;
+    logic [3:0]  instruction;
+    logic [63:0] data_shift;
+    int          lanes;
+    bit          status_done;
+    logic [31:0] status_fails;
+    int          taken [TAP_STATES][2];   // edges taken from each state with tms 0 and 1
+
+    function new(int lanes);
+      this.lanes = lanes;
+      state = TAP_RESET;
+      instruction_shift = 4'b0001;
+      instruction = 4'b0001;
+      data_shift = '0;
+      status_done = 0;
+      status_fails = '0;
+      foreach (taken[index])
+        taken[index] = '{0, 0};
+    endfunction
+
+    static function tap_state_e next(tap_state_e state, bit tms);
+      case (state)
+        TAP_RESET:      return tms ? TAP_RESET : TAP_IDLE;
+        TAP_IDLE:       return tms ? TAP_SELECT_DR : TAP_IDLE;
+        TAP_SELECT_DR:  return tms ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+        TAP_CAPTURE_DR: return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+        TAP_SHIFT_DR:   return tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+        TAP_EXIT1_DR:   return tms ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+        TAP_PAUSE_DR:   return tms ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+        TAP_EXIT2_DR:   return tms ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+        TAP_UPDATE_DR:  return tms ? TAP_SELECT_DR : TAP_IDLE;
+        TAP_SELECT_IR:  return tms ? TAP_RESET : TAP_CAPTURE_IR;
+        TAP_CAPTURE_IR: return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+        TAP_SHIFT_IR:   return tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+        TAP_EXIT1_IR:   return tms ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+        TAP_PAUSE_IR:   return tms ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+        TAP_EXIT2_IR:   return tms ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+        default:        return tms ? TAP_SELECT_DR : TAP_IDLE;
+      endcase
+    endfunction
+
+    function int data_length();
+      case (instruction)
+        4'b0001: return 32;
+        4'b0101: return 3 * lanes + 3;
+        default: return 1;
+      endcase
+    endfunction
+
+    function bit shifting();
+      return state == TAP_SHIFT_DR || state == TAP_SHIFT_IR;
+    endfunction
+
+    // The bit a master sampling on the rising edge sees before the next edge.
+    function bit tdo();
+      if (state == TAP_SHIFT_IR)
+        return instruction_shift[0];
+      if (state == TAP_SHIFT_DR)
+        return data_shift[0];
+      return 0;
+    endfunction
+
+    // An Update-IR of this instruction would start a BIST.
+    function bit loads_bist_run(bit tms);
+      return tms && (state == TAP_EXIT1_IR || state == TAP_EXIT2_IR) && instruction_shift == 4'b0100;
+    endfunction
+
+    function void edge_taken(bit tms, bit tdi);
+      int length;
+
+      taken[state][tms]++;
+      length = data_length();
+      case (state)
+        TAP_RESET: instruction = 4'b0001;
+        TAP_CAPTURE_IR: instruction_shift = 4'b0001;
+        TAP_SHIFT_IR: instruction_shift = {tdi, instruction_shift[3:1]};
+        TAP_UPDATE_IR: instruction = instruction_shift;
+        TAP_CAPTURE_DR:
+          case (instruction)
+            4'b0001: data_shift = 64'h1505_3001;
+            4'b0101: data_shift = status_done ? {status_fails, 1'b1} : 64'h0;
+            default: data_shift = '0;
+          endcase
+        TAP_SHIFT_DR: begin
+          data_shift = data_shift >> 1;
+          data_shift[length-1] = tdi;
+        end
+        default: ;
+      endcase
+      state = next(state, tms);
+    endfunction
+
+    function int transitions_missed();
+      int missed;
+
+      missed = 0;
+      foreach (taken[index])
+        for (int tms = 0; tms < 2; tms++)
+          if (taken[index][tms] == 0)
+            missed++;
+      return missed;
     endfunction
   endclass
 
