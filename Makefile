@@ -7,13 +7,18 @@ BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 LOG_DIR := $(FLOW_DIR)/logs
+FINAL_DIR := $(FLOW_DIR)/final
+VIEWS_DIR := $(BUILD)/views
 
 TOP := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) top)
 RTL_FILES := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) files)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/setup.tcl flow/config.mk $(CONSTRAINTS)
+FLOW_COMMON := flow/setup.tcl flow/config.mk tools/layout_hooks.tcl $(CONSTRAINTS)
 TIMED = /usr/bin/time -f "$(1): %e s wall, %M kB peak" -o $(LOG_DIR)/$(1).time
+# A layout stage: run its script, keep its log, show its run time and slack.
+RUN_STAGE = @mkdir -p $(LOG_DIR); $(call TIMED,$(1)) $(PNR_CMD) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }; cat $(LOG_DIR)/$(1).time
 
 export PLATFORM_DIR
 export FLOW_BUILD := $(abspath $(FLOW_DIR))
@@ -22,8 +27,11 @@ export FLOW_TOP := $(TOP)
 export FLOW_SDC := $(abspath $(FLOW_SDC))
 export FLOW_CELL_GROWTH
 export FLOW_CORE_SIZE
+export FLOW_VIEWS := $(abspath $(VIEWS_DIR))
+export FLOW_ECO_HOLD_PINS := $(abspath $(FLOW_ECO_HOLD_PINS))
 
-.PHONY: all synth floorplan place cts route check check-selftest macro-libs signoff-early image clean FORCE
+.PHONY: all synth floorplan place cts route gds eco views ci-flow check check-flow check-flow-selftest check-selftest macro-libs \
+    signoff-early image clean FORCE
 all: place check
 
 # Each stage reruns when the content of its inputs changes: its stamp file is rewritten only then.
@@ -36,6 +44,16 @@ $(FLOW_DIR)/floorplan.stamp: $(NETLIST) FORCE
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/floorplan.odb FORCE
 	@$(PYTHON) scripts/content_stamp.py $@ -- \
 	    $(FLOW_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb FORCE
+	@$(PYTHON) scripts/content_stamp.py $@ -- $(FLOW_DIR)/place.odb $(FLOW_COMMON) flow/cts.tcl
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/cts.odb FORCE
+	@$(PYTHON) scripts/content_stamp.py $@ -- $(FLOW_DIR)/cts.odb $(FLOW_COMMON) flow/route.tcl
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb FORCE
+	@$(PYTHON) scripts/content_stamp.py $@ -- $(FLOW_DIR)/route.odb $(FLOW_COMMON) flow/eco.tcl \
+	    $(FLOW_ECO_HOLD_PINS)
+$(VIEWS_DIR)/views.stamp: $(FLOW_DIR)/eco.odb FORCE
+	@$(PYTHON) scripts/content_stamp.py $@ -- $(FLOW_DIR)/eco.odb $(FLOW_COMMON) flow/views.tcl \
+	    constraints/bist.sdc constraints/shift.sdc scripts/abstract_lef.py
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -55,13 +73,72 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 
 place: $(FLOW_DIR)/place.odb
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
-	$(call TIMED,place) $(PNR_CMD) flow/place.tcl > $(LOG_DIR)/place.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/place.log; exit 1; }
-	@cat $(LOG_DIR)/place.time $(FLOW_DIR)/reports/place_slack.rpt $(FLOW_DIR)/reports/place_vt.rpt
+	$(call RUN_STAGE,place)
+	@cat $(FLOW_DIR)/reports/place_slack.rpt $(FLOW_DIR)/reports/place_vt.rpt
 
-# The clock tree and routing stages are not written yet; they fail rather than pass empty.
-cts route:
-	@echo "$@: stage not written yet" >&2; exit 1
+cts: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
+	$(call RUN_STAGE,cts)
+	@cat $(FLOW_DIR)/reports/cts_slack.rpt $(FLOW_DIR)/reports/cts_clock.rpt $(FLOW_DIR)/reports/cts_vt.rpt
+
+route: $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
+	$(call RUN_STAGE,route)
+	@cat $(FLOW_DIR)/reports/route_slack.rpt $(FLOW_DIR)/reports/route_checks.rpt
+
+# GDS
+# KLayout streams the DEF with the platform's layer map and merges the cells' layouts. The SRAM views have no
+# layout of their own and stay empty cells.
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+PLATFORM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM = $(PYTHON) scripts/stream_gds.py $(1) $(2) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    $(addprefix --lef ,$(PLATFORM_LEFS)) $(addprefix --cells ,$(PLATFORM_GDS)) --allow-empty 'fakeram.*|fakeregfile.*'
+
+gds: $(FLOW_DIR)/route.gds
+$(FLOW_DIR)/route.gds: $(FLOW_DIR)/route.odb scripts/stream_gds.py
+	$(call TIMED,gds) $(call STREAM,$(FLOW_DIR)/route.def,$@) > $(LOG_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@cat $(LOG_DIR)/gds.time
+
+# ECO
+# The ECO stage works on the routed database and leaves the final layout. With no pins listed in
+# FLOW_ECO_HOLD_PINS it only routes again what is open, and the final layout equals the routed one.
+eco: $(FINAL_DIR)/$(TOP).gds
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
+	$(call RUN_STAGE,eco)
+	@cat $(FLOW_DIR)/reports/eco_slack.rpt
+$(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/eco.odb scripts/stream_gds.py
+	@mkdir -p $(FINAL_DIR)
+	$(call STREAM,$(FLOW_DIR)/eco.def,$(FLOW_DIR)/eco.gds) > $(LOG_DIR)/eco_gds.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/eco_gds.log; exit 1; }
+	cp $(FLOW_DIR)/eco.def $(FINAL_DIR)/$(TOP).def
+	cp $(FLOW_DIR)/eco.odb $(FINAL_DIR)/$(TOP).odb
+	cp $(FLOW_DIR)/eco.gds $@
+
+# HAND-OFF VIEWS
+# One session a corner for the timing views and parasitics, so no view takes another corner's delays.
+views: $(VIEWS_DIR)/views.done
+$(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.stamp $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	for corner in slow typical fast; do \
+	    FLOW_VIEW_CORNER=$$corner $(call TIMED,views_$$corner) $(PNR_CMD) flow/views.tcl \
+	        > $(LOG_DIR)/views_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/abstract_lef.py $(VIEWS_DIR)/$(TOP).raw.lef $(VIEWS_DIR)/$(TOP).lef
+	cp $(FINAL_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds
+	@ls $(VIEWS_DIR) > $@; cat $@
+
+# CONTINUOUS INTEGRATION
+# The flow at full size through detailed routing, then the checks of its own reports.
+ci-flow: route check-flow
+check-flow: $(FLOW_DIR)/route.odb
+	$(PYTHON) scripts/check_flow.py $(FLOW_DIR) --pending signoff/pending --top $(TOP) --config signoff/$(TOP).toml
+
+check-flow-selftest: $(FLOW_DIR)/route.odb
+	$(PYTHON) scripts/check_flow.py $(FLOW_DIR) --pending signoff/pending --top $(TOP) --config signoff/$(TOP).toml \
+	    --self-test
 
 # CHECKS
 check: $(FLOW_DIR)/place.odb
@@ -79,9 +156,12 @@ signoff-early: $(FLOW_DIR)/place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/place.def
 
 clean:
-	rm -rf $(SYNTH_DIR)/* $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.stamp $(SYNTH_DIR)/*.stamp $(LOG_DIR) $(FLOW_DIR)/reports
+	rm -rf $(SYNTH_DIR)/* $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.stamp $(SYNTH_DIR)/*.stamp \
+	    $(LOG_DIR) $(FLOW_DIR)/reports $(FINAL_DIR) $(VIEWS_DIR)
 
 # Picture of the placed block.
 image: $(FLOW_DIR)/place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/place.def LAYOUT_IMAGE=$(FLOW_DIR)/place.png \
 	    openroad -no_splash -gui -exit scripts/layout_image.tcl > $(LOG_DIR)/image.log 2>&1
+
+include verify.mk

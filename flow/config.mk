@@ -15,3 +15,7 @@ FLOW_CORE_SIZE ?=
 
 # PLACEMENT
 FLOW_SDC ?= constraints/func.sdc
+
+# ECO
+# Register pins that the ECO stage pads for hold, one a line; empty when there is nothing to mend.
+FLOW_ECO_HOLD_PINS ?= flow/eco_hold_pins.txt

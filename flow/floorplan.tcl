@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+read_libraries slow
 read_physical
 read_verilog $::env(FLOW_NETLIST)
 link_design $::env(FLOW_TOP)
@@ -60,6 +61,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 source $script_dir/pdn.tcl
 source $script_dir/scan_swap.tcl
+global_connect
 
 report_design_area
 write_db $::env(FLOW_BUILD)/floorplan.odb

@@ -28,6 +28,13 @@ proc find_macro {pattern} {
     return [lindex $found 0]
 }
 
+# The pin edge of a mirrored macro falls 32 nm past an M5 track. Unmirrored, the pins would lie on the tracks,
+# where the router drops a via on each pin and the stacks of neighbouring pins collide, so those macros move
+# 16 nm west to put their pins between two tracks too.
+proc track_offset {orientation} {
+    return [expr {$orientation eq "R0" ? -0.016 : 0.0}]
+}
+
 # COLUMNS AND SPINE
 set west_strip 6.0
 set east_margin 1.7
@@ -57,6 +64,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
         set x [snap [expr {$column_urx - $macro_width}] 0.432 down]
         set orientation R0
     }
+    set x [expr {$x + [track_offset $orientation]}]
     set y [snap [expr {$core_lly + $south_band}] 2.16 up]
     foreach inst $stack {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -77,6 +85,7 @@ foreach unit {0 1} orientation {MY R0} {
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
     set x [expr {$unit == 0 ? [snap $spine_llx 0.432 up] : [snap [expr {$spine_urx - $width}] 0.432 down]}]
+    set x [expr {$x + [track_offset $orientation]}]
     set y [snap [expr {$core_ury - $macro_gap - $height}] 2.16 down]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM

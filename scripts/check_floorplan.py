@@ -231,7 +231,8 @@ def check(design, settings, sizes):
             break
 
     # SCAN CHAINS
-    # A chain runs from scan_in to scan_out, QN to SI, through any buffers that repair put on the way.
+    # A chain runs from scan_in to scan_out, QN to SI, through any buffers or inverter pairs that repair put on
+    # the way.
     pins_of = {}
     sinks = {}
     for net, connections in design.nets.items():
@@ -240,15 +241,21 @@ def check(design, settings, sizes):
             sinks.setdefault(net, []).append((component, pin))
     flops = {n for n, c in cells.items() if c[0].startswith("SDFH")}
     buffers = {n for n, c in cells.items() if c[0].startswith(("BUF", "HB"))}
+    inverters = {n for n, c in cells.items() if c[0].startswith("INV")}
 
-    def follow(net):
-        """The SI or scan_out pins that a net reaches through buffers."""
+    def follow(net, inverted=False, depth=0):
+        """The SI or scan_out pins that a net reaches through buffers and an even number of inverters."""
         found = []
+        if net is None or depth > 16:
+            return found
         for component, pin in sinks.get(net, []):
             if pin == "SI" or component == "PIN" and pin.startswith("scan_out"):
-                found.append((component, pin))
+                if not inverted:
+                    found.append((component, pin))
             elif component in buffers and pin == "A":
-                found += follow(pins_of.get((component, "Y")))
+                found += follow(pins_of.get((component, "Y")), inverted, depth + 1)
+            elif component in inverters and pin == "A":
+                found += follow(pins_of.get((component, "Y")), not inverted, depth + 1)
         return found
 
     chained = set()

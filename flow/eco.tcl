@@ -1,0 +1,68 @@
+source [file dirname [info script]]/setup.tcl
+read_libraries {slow fast typical}
+read_stage route
+read_timing 1
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+extract_for_timing eco_start
+report_stage eco_start
+
+# LISTED ENDPOINTS
+set hold_pins {}
+if {[info exists ::env(FLOW_ECO_HOLD_PINS)] && [file exists $::env(FLOW_ECO_HOLD_PINS)]} {
+    set channel [open $::env(FLOW_ECO_HOLD_PINS)]
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match #* $line]} {
+            lappend hold_pins $line
+        }
+    }
+    close $channel
+}
+puts "eco: [llength $hold_pins] endpoints listed for hold"
+
+# EDITS
+# Only new and resized cells may move: the others are locked around legalization.
+remove_fillers
+global_route -start_incremental
+if {[llength $hold_pins]} {
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend placed $inst
+        }
+    }
+    set before [llength [$block getInsts]]
+    # The listed pins get a buffer each. The incremental global route takes the changed nets off their wires.
+    foreach pin $hold_pins {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
+    }
+    # A margin just under zero mends the ends that miss hold and pads none that meet it.
+    repair_timing -hold -hold_margin -0.1
+    puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
+    foreach inst $placed {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst $placed {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+global_route -end_incremental
+
+# ROUTE
+filler_placement [get_fill_cells]
+global_connect
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+check_placement -verbose
+report_flow_checks eco
+
+# The database and DEF are written before extraction, which drops the router's patches.
+write_stage eco
+
+extract_for_timing eco
+report_stage eco
