@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets of the plan."""
+"""Hold a placed or routed DEF and the flow's settings to the floorplan and scan targets of the plan."""
 import argparse
 import os
 import pathlib
@@ -13,6 +13,8 @@ M7_FIRST_TRACK = 0.016
 M7_PERIOD = 0.192
 SCAN_CHAINS = 16
 POWER_NETS = {"VDD", "VSS"}
+NO_FUNCTION = ("DECAP", "FILLER")
+M7_HALF_WIDTH = 0.032
 ORIENT_PINS_EAST = "FN"  # DEF name of MY: the LEF's left pin edge turned to the east
 ORIENT_PINS_WEST = "N"
 
@@ -92,6 +94,13 @@ class Def:
                 continue
             self.nets[name.group(1)] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
             self.net_layers[name.group(1)] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", statement))
+        # Signal wires on M7 as (x1, y1, x2, y2), with a starred end taking the other end's value.
+        self.signal_m7 = []
+        for x1, y1, x2, y2 in re.findall(r"(?:ROUTED|NEW) M7 \( (-?\d+) (-?\d+) (?:-?\d+ )?\) \( (-?\d+|\*) (-?\d+|\*)",
+                                         self.section(text, "NETS")):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            self.signal_m7.append(tuple(int(v) / self.units for v in (x1, y1, x2, y2)))
 
     @staticmethod
     def section(text, name):
@@ -122,9 +131,11 @@ def check(design, settings, sizes):
     # OUTLINE
     macros = {n: c for n, c in design.components.items() if c[0].startswith(("fakeregfile", "fakeram"))}
     cells = {n: c for n, c in design.components.items() if n not in macros}
-    area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in design.components.values())
+    area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in design.components.values() if not c[0].startswith(NO_FUNCTION))
     utilization = area / (core_width * core_height)
-    if abs(utilization - settings["utilization"]) > UTILIZATION_TOLERANCE:
+    # The outline is sized for the target at placement. The tree, hold repair
+    # and the last repairs add cells later, so a routed layout is not held to it.
+    if not design.signal_m7 and abs(utilization - settings["utilization"]) > UTILIZATION_TOLERANCE:
         failures.append(f"utilization {utilization:.3f}, target {settings['utilization']:.2f}")
     aspect = core_height / core_width
     if abs(aspect - settings["aspect"]) > ASPECT_TOLERANCE * settings["aspect"] or abs(settings["aspect"] - 0.5) > 1e-9:
@@ -230,6 +241,19 @@ def check(design, settings, sizes):
             failures.append(f"M7 power at x {x:.3f} um touches a reserved track")
             break
 
+    touching = 0
+    for x1, y1, x2, y2 in design.signal_m7:
+        low, high = min(x1, x2) - M7_HALF_WIDTH, max(x1, x2) + M7_HALF_WIDTH
+        first = M7_FIRST_TRACK + M7_PERIOD * max(0, int((low - M7_FIRST_TRACK) // M7_PERIOD))
+        track = first
+        while track <= high + M7_PERIOD:
+            if low - M7_HALF_WIDTH + 1e-6 < track < high + M7_HALF_WIDTH - 1e-6:
+                touching += 1
+                break
+            track += M7_PERIOD
+    if touching:
+        failures.append(f"{touching} signal wires on M7 touch a reserved track")
+
     # SCAN CHAINS
     # A chain runs from scan_in to scan_out, QN to SI, through any buffers or inverter pairs that repair put on
     # the way.
@@ -311,6 +335,19 @@ def self_test(def_path, flow_dir, platform):
     if not any("desc_valid" in failure for failure in failures):
         print("self-test: a pin moved to the south edge passes")
         return 1
+    # a signal wire on M7 moved onto a reserved track
+    match = re.search(r"((?:ROUTED|NEW) M7 \( )(-?\d+)( -?\d+ \) \( )\*", text)
+    if match:
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        reserved = str(round((M7_FIRST_TRACK + M7_PERIOD * 100) * units))
+        bad = text[:match.start(2)] + reserved + text[match.end(2):]
+        with tempfile.TemporaryDirectory() as folder:
+            bad_path = os.path.join(folder, "reserved_track.def")
+            pathlib.Path(bad_path).write_text(bad)
+            failures = run(bad_path, flow_dir, platform)
+        if not any("reserved track" in failure for failure in failures):
+            print("self-test: a signal wire on a reserved M7 track passes")
+            return 1
     print("self-test: passed")
     return 0
 
