@@ -36,9 +36,20 @@ lib = { typical = "build/flow/lib/fakeram_256x64.lib" }
 
 # SUPPLY
 # The bumps stand on a 50 um grid, VDD and VSS alternating, the first VDD bump at (25, 25) um. Each bump feeds
-# the M9 strap of its net in the pair centred on it (VDD 1.3 um west, VSS 1.3 um east), at nine points 2 um
-# apart along the strap, which stand for the spread of the bump's pad.
+# only the M9 strap of its net in the pair centred on it (VDD west, VSS east), at nine points 2 um apart along
+# the strap and 1.3 um from the bump's centre, which stand for the spread of the bump's pad.
+# POWER
+# Full load by default: the workload run from its fifth descriptor to its last
+# beat. The idle and quarter-load runs set these with -D.
+[vars]
+power_run = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
 [power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 sources.VDD = [
     ["M9", 23.7, 17.0], ["M9", 23.7, 19.0], ["M9", 23.7, 21.0], ["M9", 23.7, 23.0], ["M9", 23.7, 25.0],
     ["M9", 23.7, 27.0], ["M9", 23.7, 29.0], ["M9", 23.7, 31.0], ["M9", 23.7, 33.0], ["M9", 123.7, 17.0],

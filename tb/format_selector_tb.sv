@@ -984,6 +984,10 @@ module format_selector_tb;
       $display("FIGURE lanes %0d", lanes);
       $display("FIGURE page_interval_cycles %0.2f", interval);
       $display("FIGURE descriptor_latency_cycles %0d", worst);
+      // Full load for power: from the fifth descriptor, when every lane is busy,
+      // to the last page's last beat, while pages still stream in.
+      $display("FIGURE workload_start_ns %0.1f", real'(page_done[4]) * period_ns);
+      $display("FIGURE workload_end_ns %0.1f", real'(page_last_beat[count-1]) * period_ns);
       if (interval * lanes > 4096.0)
         fail($sformatf("page interval %0.2f cycles is above 4096/%0d", interval, lanes));
       if (worst > 4096 / lanes + 88)
