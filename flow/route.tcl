@@ -32,7 +32,12 @@ write_db $::env(FLOW_BUILD)/groute.odb
 
 # FILLERS
 # Every row is filled before detailed routing, decaps where they fit. Each threshold flavour needs fillers of
-# its own, because the implant layers differ.
+# its own, because the implant layers differ. The pin bands' partial blockages only steered placement: the
+# filler skips them, which left the short rows between the two bitmap macros with n-well islands that no tap
+# reached, so they go first.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 filler_placement [get_fill_cells]
 global_connect
 check_placement -verbose

@@ -43,7 +43,14 @@ def main():
     # Cells get no LEF geometry: their layouts come from the GDS files below.
     config.macro_resolution_mode = 2
 
+    # The cells' GDS files are in quarter-nanometre units. The DEF is read in
+    # those units too, so that merging them scales nothing.
+    cell_dbu = db.Layout()
+    cell_dbu.read(args.cells[0])
+    config.dbu = cell_dbu.dbu
+
     layout = db.Layout()
+    layout.dbu = cell_dbu.dbu
     layout.read(args.def_file, options)
     top = layout.top_cell()
 
