@@ -544,6 +544,19 @@ The macros take 7,771 um2 (16 x 280.9 + 8 x 234.1 + 2 x 702.2). With about
   Descriptor pins sit on the north edge west of the spine's centre and free
   pins east of it.
 
+Clock tree
+==========
+
+The core clock enters on the west edge. The tree is built from LVT buffers
+(BUFx4, BUFx8 and BUFx12, with a BUFx12 root), and its wires are estimated and
+routed on M5, which has about a third of the resistance of the platform's
+default clock estimate. Every macro clock pin is driven by a clock gate of its
+own, so the macros are leaves of the register tree and arrive within the
+registers' spread. The port registers must arrive within 30 ps of the mean
+clock arrival at every corner, because the port budgets count from the mean,
+and the tree's skew bound keeps them there. The TAP's tree is small and runs at
+20 ns.
+
 Power grid
 ==========
 
