@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# Proves a netlist of the layout equal to the RTL with eqcheck, in functional
+# mode (scan_en and test_mode held low, scan outputs left out on both sides),
+# from both resets.
+# Usage: tools/equiv.sh NETLIST OUT_DIR [SYNTH_STAGES_DIR]
+set -u
+cd "$(dirname "$0")/.."
+root=$(pwd)
+netlist=$(realpath "$1")
+out=$(realpath -m "$2")
+stages=${3:-}
+mkdir -p "$out/in"
+lib_dir=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/lib/NLDM
+
+# LIBRARIES
+libs=()
+for vt in LVT RVT SLVT; do
+  for group in AO INVBUF OA SEQ SIMPLE; do
+    libs+=("$(ls $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib* | head -1)")
+  done
+done
+macros="fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64"
+for macro in $macros; do
+  libs+=("$lib_dir/$macro.lib")
+done
+
+# REFERENCE
+sources=$(python3 scripts/design_files.py design.json files | sed "s|^|$root/|")
+lib_args=()
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+box_args=()
+for macro in $macros; do
+  box_args+=(--blackbox "$macro")
+done
+gatesyn ref --top format_selector "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
+  -o "$out/in/ref.v" --findings "$out/ref.findings" $sources > "$out/ref.log" 2>&1 \
+  || { tail -20 "$out/ref.log"; exit 1; }
+
+# CANDIDATE
+# The scan outputs and the cells with no function (fill, decap, tap) come out
+# of a copy of the netlist.
+python3 - "$netlist" "$out/in/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r'^\s*(DECAP|FILLER|TAPCELL)\w*_ASAP7_75t_\w+\s+\S+\s*\(\s*\);\n', '', text, flags=re.M)
+text = re.sub(r'\boutput\s+\[15:0\]\s+scan_out\s*;', 'wire [15:0] scan_out;', text)
+text = re.sub(r'(module\s+format_selector\s*\()([^;]*?)\);', lambda m: m.group(1) + re.sub(r',\s*scan_out\b|\bscan_out\s*,', '', m.group(2)) + ');', text, count=1, flags=re.S)
+open(sys.argv[2], 'w').write(text)
+PY
+
+# JOB
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: 'format_selector'"
+  echo "verilog_design2_top: 'format_selector'"
+  printf "liberty_files: ["; printf "'%s', " "${libs[@]}" | sed 's/, $//'; echo "]"
+  echo "mode: replace"
+  echo "reset: {rst_n: 0, trst_n: 0}"
+  echo "reset_cycles: 8"
+  echo "unset_registers: chosen_after_reset"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: ['clk', 'tck']"
+  echo "control_rule: off"
+  echo "constants: {scan_en: 0, test_mode: 0}"
+  [ -n "$stages" ] && echo "hints: ['$(realpath "$stages")']"
+  echo "report_json: 'report.json'"
+  echo "log_file: 'eqcheck.log'"
+  echo "budget_wall_s: ${EQUIV_BUDGET:-3000}"
+  echo "threads: ${EQUIV_THREADS:-8}"
+} > "$out/job.yaml"
+
+cd "$out"
+eqcheck --config job.yaml > eqcheck.out 2>&1
+status=$?
+tail -15 eqcheck.out
+echo "equiv: eqcheck exit $status"
+exit $status
