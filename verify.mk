@@ -1,0 +1,97 @@
+# VERIFICATION
+# Reference model, unit benches, the sign-off command and the project's own
+# checks of what sign-off does not measure.
+SIGNOFF_CONFIG := signoff/format_selector.toml
+SIGNOFF_DIR := $(BUILD)/signoff
+CHECK_DIR := $(BUILD)/checks
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FINAL_NETLIST := $(VIEWS_DIR)/$(TOP).v
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+SIGNOFF_JOBS ?= 6
+EQUIV_BUDGET ?= 900
+
+.PHONY: model-test vectors vectors-check unit function early equiv scan-shift reset-check reset-check-netlist picture \
+    vt-share check-final power-runs power-ratios macro-power own-checks signoff ci
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+vectors-check:
+	$(PYTHON) model/gen_vectors.py --check
+
+unit:
+	tools/unit_benches.sh $(BUILD)
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/function
+
+early: $(FLOW_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(SIGNOFF_DIR)/early
+
+# OWN CHECKS
+# An undecided or failed proof is open work only while signoff/pending lists it.
+equiv: views
+	EQUIV_BUDGET=$(EQUIV_BUDGET) tools/equiv.sh $(FINAL_NETLIST) $(CHECK_DIR)/equiv $(SYNTH_DIR)/stages \
+	    || $(PYTHON) scripts/pending_row.py equiv_rtl
+
+scan-shift: views
+	tools/scan_shift.sh $(FINAL_NETLIST) $(CHECK_DIR)/scan_shift
+
+reset-check:
+	tools/reset_check.sh rtl $(CHECK_DIR)/reset_rtl
+
+reset-check-netlist: views
+	tools/reset_check.sh $(FINAL_NETLIST) $(CHECK_DIR)/reset_netlist
+
+vt-share: eco
+	$(PYTHON) scripts/vt_share.py $(FINAL_DEF)
+
+check-final: eco
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --platform $(PLATFORM_DIR)
+
+# Power at TT from the bench's activity on the final netlist: full load, idle
+# and quarter load, each in a window that the bench prints.
+power-runs: eco macro-libs
+	signoff run $(SIGNOFF_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_full
+	signoff run $(SIGNOFF_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_idle \
+	    -D power_run=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
+	signoff run $(SIGNOFF_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_quarter \
+	    -D power_run=test=quarter -D power_from=quarter_start_ns -D power_to=quarter_end_ns
+
+power-ratios:
+	$(PYTHON) scripts/power_ratios.py --full $(SIGNOFF_DIR)/power_full/report.json \
+	    --idle $(SIGNOFF_DIR)/power_idle/report.json --quarter $(SIGNOFF_DIR)/power_quarter/report.json
+
+macro-power:
+	$(PYTHON) scripts/macro_power.py $(SIGNOFF_DIR)/power_full/power/instances.tsv
+
+own-checks: reset-check reset-check-netlist scan-shift vt-share check-final equiv
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the whole sign-off run, then the
+# project's own checks. Its failures are the next work.
+signoff: views gds macro-libs
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP)
+	$(MAKE) own-checks power-runs power-ratios macro-power
+
+# CONTINUOUS INTEGRATION
+# The whole list runs on every landing, from a clean checkout.
+ci:
+	$(MAKE) model-test
+	$(MAKE) vectors-check
+	$(MAKE) unit
+	$(MAKE) reset-check
+	$(MAKE) function
+	$(MAKE) ci-flow check check-final vt-share
+	$(MAKE) early
+	$(MAKE) scan-shift reset-check-netlist
+	$(MAKE) equiv
+
+# PICTURE
+# The README's picture of the final layout: cells and macros, no wires.
+picture: eco
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=doc/layout.png LAYOUT_WIDTH=640 \
+	    openroad -no_splash -gui -exit scripts/layout_image.tcl > $(LOG_DIR)/picture.log 2>&1
