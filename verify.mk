@@ -28,7 +28,7 @@ unit:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/function
 
-early: $(FLOW_DIR)/place.odb
+early: $(FLOW_DIR)/place.odb macro-libs
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(SIGNOFF_DIR)/early
 
 # OWN CHECKS
