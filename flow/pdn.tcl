@@ -9,8 +9,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# The rails are too thin to carry current far, so an M5 strap of each net stands every 2.688 um (56 M5 tracks)
+# and no cell is more than 1.34 um of rail from a via stack.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.688 -offset 0.3
+
+# M6 and M8 share their pitch and centre lines, VDD and VSS 2.688 um apart, so each M7 strap that crosses them
+# takes the current straight up in one V6 and V7 stack. The M6 straps sit on M6 tracks.
+set m6_pitch 5.376
+set m6_offset 1.376
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$m6_pitch / 2 - 0.288}] -pitch $m6_pitch \
+    -offset $m6_offset -starts_with POWER
 
 # Every third M7 track (0.016 + 0.192 k from the die's edge) belongs to the top level. The M7 straps are
 # single-track wires on the two free tracks between, VDD on the first and VSS on the second, and all V6 and V7
@@ -18,22 +27,24 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 set m7_period 0.192
 set m7_first_free [expr {0.016 + 0.064}]
 set core_llx [expr {[$core xMin] / double($dbu)}]
-set core_lly [expr {[$core yMin] / double($dbu)}]
 set m7_offset [expr {fmod($m7_first_free - $core_llx, $m7_period)}]
 if {$m7_offset < 0} { set m7_offset [expr {$m7_offset + $m7_period}] }
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch [expr {14 * $m7_period}] -offset $m7_offset -snap_to_grid
 
-# The bumps stand on a 50 um grid from (25, 25) um of the die, VDD and VSS alternating in both directions, so
-# every bump row and column carries a pair of M8 and M9 straps, VDD first, centred on the bump. The offsets
-# count from the core edge to the centre of the first strap.
+# M8 and M9 carry only power, so they are as wide as the layers allow: 2.0 um at most, with 1.0 um between
+# wide wires. M8 straps of 1.6 um cover the M6 straps under them. The M9 straps are 2.0 um, eight pairs to a
+# bump pitch, and a pair is centred on every bump column, VDD west and VSS east, so each bump stands on a
+# strap of its own net. The offsets count from the core edge to the centre of the first strap.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$m6_pitch / 2 - 1.6}] -pitch $m6_pitch \
+    -offset $m6_offset -starts_with POWER
 set bump_pitch 50.0
-set mesh_width 1.6
-set mesh_spacing 1.0
-set pair_half [expr {($mesh_width + $mesh_spacing) / 2}]
-set m9_offset [expr {fmod(25.0 - $pair_half - $core_llx + $bump_pitch, $bump_pitch / 2)}]
-set m8_offset [expr {fmod(25.0 - $pair_half - $core_lly + $bump_pitch, $bump_pitch / 4)}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch [expr {$bump_pitch / 4}] -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch [expr {$bump_pitch / 2}] -offset $m9_offset -starts_with POWER
+set m9_width 2.0
+set m9_spacing 1.0
+set m9_pitch [expr {$bump_pitch / 8}]
+set pair_half [expr {($m9_width + $m9_spacing) / 2}]
+set m9_offset [expr {fmod(25.0 - $pair_half - $core_llx + $bump_pitch, $m9_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset \
+    -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
