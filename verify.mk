@@ -93,5 +93,5 @@ ci:
 # PICTURE
 # The README's picture of the final layout: cells and macros, no wires.
 picture: eco
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=doc/layout.png LAYOUT_WIDTH=640 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=doc/layout.png LAYOUT_WIDTH=900 \
 	    openroad -no_splash -gui -exit scripts/layout_image.tcl > $(LOG_DIR)/picture.log 2>&1

@@ -525,7 +525,16 @@ Floorplan
 
 The macros take 7,771 um2 (16 x 280.9 + 8 x 234.1 + 2 x 702.2). With about
 9,000 to 10,000 um2 of cells, 64% utilization gives a core of about
-26,600 um2, 230 x 115 um at 2:1. The outline is fixed at RTL freeze.
+26,600 um2, 230 x 115 um at 2:1.
+
+The RTL was frozen at commit 9b717bf. At that RTL the synthesized cells, with
+each flop at its scan twin's area, take 9,773 um2, and we allow 5% for taps
+and repair before placement ends. 64% utilization and 2:1 then give a core of
+236.736 x 118.800 um (widths in steps of 1.728 um, three M7 tracks and 32
+sites; heights in steps of 2.16 um, eight rows). The die adds 1.728 um on each
+side and 2.16 um at top and bottom: 240.192 x 123.120 um, 29,572 um2. The
+outline is now fixed, and after freeze an RTL change needs a reason from a
+report, a review or a failing test.
 
 - A spine about 44 um wide runs north to south in the middle. At its north end
   sit the two bitmap macros, pins facing an allocator channel between them,

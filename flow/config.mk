@@ -8,10 +8,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_SDC ?= constraints/func.sdc
 
 # FLOORPLAN
-# Growth of the cell area from the synthesized netlist with scan to the placed design. The outline is fixed
-# at RTL freeze by FLOW_CORE_SIZE (width and height of the core in um).
+# Growth of the cell area from the synthesized netlist with scan to the placed design. The outline was fixed
+# at RTL freeze (commit 9b717bf) by FLOW_CORE_SIZE, the width and height of the core in um that 64% and 2:1
+# gave at that RTL; the die adds 1.728 um each side and 2.16 um top and bottom.
 FLOW_CELL_GROWTH ?= 1.05
-FLOW_CORE_SIZE ?=
+FLOW_CORE_SIZE ?= 236.736 118.800
 
 # PLACEMENT
 FLOW_SDC ?= constraints/func.sdc

@@ -65,3 +65,36 @@ something are beside this table.
      - 59,188
      - 18,058
      - ``placement_paths.rst``
+   * - W01
+     - d212589
+     - whole sign-off, routed
+     - +25.0
+     - 0
+     - +5.1
+     - 19 edges, free tracks left
+     - 0
+     - 72,383
+     - \-
+     - ``whole_w01.rst``
+   * - PW01
+     - 7ecb55a
+     - power runs on the W01 layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``power_pw01.rst``
+   * - L02
+     - 214193a
+     - routed, new grid; sign-off power, ir, routing, slack, electrical
+     - +20.9
+     - 0
+     - +6.7
+     - 20 edges, free tracks left
+     - 0
+     - \-
+     - \-
+     - ``grid_l02.rst``

@@ -13,34 +13,47 @@ IEEE 1149.1 TAP.
 The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports
 and registers is [doc/interface.rst](doc/interface.rst), and the review of the
 plan is [doc/design_review.rst](doc/design_review.rst). The picture is made by
-`make picture` from the final layout of run W01.
+`make picture` from the final layout of run L02.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run (W01) ended in
-SIGNOFF FAIL. Every open item stands in [signoff/pending](signoff/pending)
-with its figure; the main ones are the static IR drop and the GDS's layout
-versus schematic check, which failed because the stream scaled the layout by a
-quarter. Runs and their records are in [runs/table.rst](runs/table.rst).
+The block is **not signed off**: no whole sign-off run has yet ended in
+SIGNOFF PASS. The first whole run (W01) passed every check but the GDS's
+layout versus schematic check and the static IR drop. The drop is now met on
+the new power grid (L02), and the stream and fill faults behind the LVS
+failure are fixed; DRC and LVS on the final GDS are the open items, with the
+equivalence proof of the routed netlist against the RTL. Every open item
+stands in [signoff/pending](signoff/pending) with its figure. Runs and their
+records are in [runs/table.rst](runs/table.rst).
 
-Figures come from commit `d212589` (RTL, flow) unless a row says otherwise.
+The RTL is frozen at commit `9b717bf` (unchanged since), and the outline is
+fixed at a core of 236.736 x 118.800 um and a die of 240.192 x 123.120 um
+(29,572 um2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, page interval x lanes | at most 4096 | 512.00 x 8 = 4096 | bench, workload |
-| Descriptor latency | at most 600 cycles at 8 lanes | 549 cycles (worst of 48 pages) | bench, workload |
-| Setup, every mode, SS and FF | no negative slack | met; worst +25.0 ps at SS | W01 |
-| Hold, every mode, SS and FF | no negative slack | met; worst +5.1 ps at FF | W01 |
-| Port budgets and skew at port registers | sign-off's clocks check | port registers within 13.6 ps of the mean | route reports |
-| Static IR drop at full-load power | at most 2.4% per rail | VDD 3.39%, VSS 3.10% (**open**) | W01 |
-| Idle power against full load | at most 15% | not yet measured (**open**) | |
-| Quarter-load power against full load | at most 40% | not yet measured (**open**) | |
-| SLVT share of cells | at most 28% | 5.77% of 72,383 cells | W01 layout |
-| DRC and LVS | clean | LVS failed on the stream's scale (**open**) | W01 |
-| Placed cells | about 76,000 | 72,383 | W01 layout |
+| Throughput, page interval x lanes | at most 4096 | 512.00 x 8 = 4096 | bench workload, W01 |
+| Descriptor latency | at most 600 cycles at 8 lanes | 549 cycles, worst of 48 pages | bench workload, W01 |
+| Setup, every mode, SS and FF | no negative slack | +20.9 ps worst (func and bist at SS) | L02 |
+| Hold, every mode, SS and FF | no negative slack | +6.7 ps worst (FF) | L02 |
+| Port budgets, skew at port registers | sign-off's clocks check | passed; port registers within 13.6 ps of the mean | W01 |
+| Static IR drop at full-load power | at most 2.4% per rail | VDD 1.38%, VSS 1.12% (estimate: macro power from the specified figures) | L02 |
+| Idle standard-cell power against full load | at most 15% | 13.3% (2.67 of 20.10 mW) | PW01 |
+| Quarter-load standard-cell power against full load | at most 40% | 35.4% (7.12 of 20.10 mW) | PW01 |
+| SLVT share of cells | at most 28% | 5.77% of 72,383 cells | W01 |
+| DRC and LVS | no marker beyond a stock block's; clean | open: W01 streamed a quarter-size GDS | W01 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed; 26 of 30 and 16 of 20 | W01 |
+| Scan | 16 chains through every `clk` register | 16 chains of 1,009 or 1,010 flops, 16,153 in all, shifted clean | W01 netlist |
+| Placed cells | about 76,000 | 72,383 | W01 |
+
+Figures that rest on the macros' power views are estimates, because the kit's
+SRAM models are abstract. The page buffers draw far less in the power runs
+than their access rate suggests (2.9% of full access); this is not explained
+yet and is recorded in run PW01.
 
 The block is flat and has one level, so flat timing across a hierarchy does
-not arise.
+not arise. Everything that names the synthesis, layout, simulation and
+equivalence tools is in [tools/](tools/README.rst).
 
 ## Use
 
