@@ -254,7 +254,7 @@ proc report_port_registers {stage} {
         }
     }
     set channel [open $::report_dir/${stage}_port_registers.rpt w]
-    # The arrivals come from the sign-off SDC helper's tool-side procedures, where the tool has them.
+    # The arrivals come from the sign-off command's SDC procedures, where the tool has them.
     if {[info commands ::clock_arrival::sinks] eq ""} {
         puts $channel "port registers: not measured, no arrival procedure in this tool"
         close $channel

@@ -1,5 +1,5 @@
 import format_selector as model
-from helpers import page_of_class, read, send_page, write
+from builders import page_of_class, read, send_page, write
 
 
 def region(number, size):

@@ -1,7 +1,7 @@
 import pytest
 
 import format_selector as model
-from helpers import page_of_class, page_with, read, send_page, write
+from builders import page_of_class, page_with, read, send_page, write
 
 REPLY = 1 << 127
 

@@ -3,7 +3,7 @@ import random
 import pytest
 
 import format_selector as model
-from helpers import line_of_elements, line_of_words, page_of_lines
+from builders import line_of_elements, line_of_words, page_of_lines
 
 # A base whose two 32-bit halves differ widely, so that no 4- or 2-byte
 # base fits a line built on it.

@@ -1,5 +1,5 @@
 import format_selector as model
-from helpers import assert_clean_hashes, page_with, string_hash
+from builders import assert_clean_hashes, page_with, string_hash
 
 
 # HASH
