@@ -29,7 +29,9 @@ set m7_first_free [expr {0.016 + 0.064}]
 set core_llx [expr {[$core xMin] / double($dbu)}]
 set m7_offset [expr {fmod($m7_first_free - $core_llx, $m7_period)}]
 if {$m7_offset < 0} { set m7_offset [expr {$m7_offset + $m7_period}] }
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch [expr {14 * $m7_period}] -offset $m7_offset -snap_to_grid
+# The straps run to the die's edge: trimmed at the outermost M8 strap, they ended flush with its edge, and the
+# V7 cuts there lacked M7 enclosure at the strap's end (V7.M7.EN.1 in the deck).
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch [expr {14 * $m7_period}] -offset $m7_offset -snap_to_grid -extend_to_boundary
 
 # M8 and M9 carry only power, so they are as wide as the layers allow: 2.0 um at most, with 1.0 um between
 # wide wires. M8 straps of 1.6 um cover the M6 straps under them. The M9 straps are 2.0 um, eight pairs to a
