@@ -98,3 +98,25 @@ something are beside this table.
      - \-
      - \-
      - ``grid_l02.rst``
+   * - E01-E06
+     - d212589
+     - equivalence of netlists and RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``equiv_e01.rst``
+   * - L03
+     - 1d683ac
+     - routed, M7 straps to the die edge; sign-off lvs, drc, slack, routing, electrical, placement, macros, grid
+     - +18.7
+     - 0
+     - +1.4
+     - \-
+     - 0
+     - 71,460 placed before fill
+     - 11,394 cells
+     - ``decks_l03.rst``

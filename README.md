@@ -13,17 +13,18 @@ IEEE 1149.1 TAP.
 The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports
 and registers is [doc/interface.rst](doc/interface.rst), and the review of the
 plan is [doc/design_review.rst](doc/design_review.rst). The picture is made by
-`make picture` from the final layout of run L02.
+`make picture` from the final layout of run L03.
 
 ## Status
 
 The block is **not signed off**: no whole sign-off run has yet ended in
-SIGNOFF PASS. The first whole run (W01) passed every check but the GDS's
-layout versus schematic check and the static IR drop. The drop is now met on
-the new power grid (L02), and the stream and fill faults behind the LVS
-failure are fixed; DRC and LVS on the final GDS are the open items, with the
-equivalence proof of the routed netlist against the RTL. Every open item
-stands in [signoff/pending](signoff/pending) with its figure. Runs and their
+SIGNOFF PASS on the final layout. The first whole run (W01) passed every check
+but LVS and the static IR drop. Both are now met on the final layout (runs L02
+and L03), as are DRC on the windows that the deck samples, timing, routing and
+the electrical checks; a whole run on the final layout has not been repeated.
+The one open item in [signoff/pending](signoff/pending) is the equivalence
+proof of the routed netlist against the RTL, which the tool leaves undecided
+(runs E01 to E06); sign-off's own equiv and rtl checks pass. Runs and their
 records are in [runs/table.rst](runs/table.rst).
 
 The RTL is frozen at commit `9b717bf` (unchanged since), and the outline is
@@ -34,22 +35,25 @@ fixed at a core of 236.736 x 118.800 um and a die of 240.192 x 123.120 um
 |---|---|---|---|
 | Throughput, page interval x lanes | at most 4096 | 512.00 x 8 = 4096 | bench workload, W01 |
 | Descriptor latency | at most 600 cycles at 8 lanes | 549 cycles, worst of 48 pages | bench workload, W01 |
-| Setup, every mode, SS and FF | no negative slack | +20.9 ps worst (func and bist at SS) | L02 |
-| Hold, every mode, SS and FF | no negative slack | +6.7 ps worst (FF) | L02 |
-| Port budgets, skew at port registers | sign-off's clocks check | passed; port registers within 13.6 ps of the mean | W01 |
+| Setup, every mode, SS and FF | no negative slack | +18.7 ps worst (func and bist at SS) | L03 |
+| Hold, every mode, SS and FF | no negative slack | +1.4 ps worst (FF) | L03 |
+| Port budgets, skew at port registers | sign-off's clocks check | passed | W01 |
 | Static IR drop at full-load power | at most 2.4% per rail | VDD 1.38%, VSS 1.12% (estimate: macro power from the specified figures) | L02 |
 | Idle standard-cell power against full load | at most 15% | 13.3% (2.67 of 20.10 mW) | PW01 |
 | Quarter-load standard-cell power against full load | at most 40% | 35.4% (7.12 of 20.10 mW) | PW01 |
 | SLVT share of cells | at most 28% | 5.77% of 72,383 cells | W01 |
-| DRC and LVS | no marker beyond a stock block's; clean | open: W01 streamed a quarter-size GDS | W01 |
+| DRC | no rule beyond a stock block's | 0 violations on 63 of 312 windows | L03 |
+| LVS | clean | 7 of 7 items | L03 |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed; 26 of 30 and 16 of 20 | W01 |
 | Scan | 16 chains through every `clk` register | 16 chains of 1,009 or 1,010 flops, 16,153 in all, shifted clean | W01 netlist |
+| Equivalence of the routed netlist and the RTL | proved | undecided (**open**) | E01-E06 |
 | Placed cells | about 76,000 | 72,383 | W01 |
 
-Figures that rest on the macros' power views are estimates, because the kit's
-SRAM models are abstract. The page buffers draw far less in the power runs
-than their access rate suggests (2.9% of full access); this is not explained
-yet and is recorded in run PW01.
+Run W01 is commit `d212589`, PW01 is `7ecb55a` on W01's layout, L02 is
+`214193a` and L03 is `1d683ac`. Figures that rest on the macros' power views are estimates, because
+the kit's SRAM models are abstract. The page buffers draw far less in the power
+runs than their access rate suggests (2.9% of full access); this is not
+explained yet and is recorded in run PW01. Hold at FF has little margin.
 
 The block is flat and has one level, so flat timing across a hierarchy does
 not arise. Everything that names the synthesis, layout, simulation and
