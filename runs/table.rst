@@ -117,6 +117,6 @@ something are beside this table.
      - +1.4
      - \-
      - 0
-     - 71,460 placed before fill
+     - 73,435
      - 11,394 cells
      - ``decks_l03.rst``

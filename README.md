@@ -41,13 +41,13 @@ fixed at a core of 236.736 x 118.800 um and a die of 240.192 x 123.120 um
 | Static IR drop at full-load power | at most 2.4% per rail | VDD 1.38%, VSS 1.12% (estimate: macro power from the specified figures) | L02 |
 | Idle standard-cell power against full load | at most 15% | 13.3% (2.67 of 20.10 mW) | PW01 |
 | Quarter-load standard-cell power against full load | at most 40% | 35.4% (7.12 of 20.10 mW) | PW01 |
-| SLVT share of cells | at most 28% | 5.77% of 72,383 cells | W01 |
+| SLVT share of cells | at most 28% | 6.87% of 73,435 cells | L03 |
 | DRC | no rule beyond a stock block's | 0 violations on 63 of 312 windows | L03 |
 | LVS | clean | 7 of 7 items | L03 |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed; 26 of 30 and 16 of 20 | W01 |
 | Scan | 16 chains through every `clk` register | 16 chains of 1,009 or 1,010 flops, 16,153 in all, shifted clean | W01 netlist |
 | Equivalence of the routed netlist and the RTL | proved | undecided (**open**) | E01-E06 |
-| Placed cells | about 76,000 | 72,383 | W01 |
+| Placed cells | about 76,000 | 73,435 | L03 |
 
 Run W01 is commit `d212589`, PW01 is `7ecb55a` on W01's layout, L02 is
 `214193a` and L03 is `1d683ac`. Figures that rest on the macros' power views are estimates, because
