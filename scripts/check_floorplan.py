@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold a placed or routed DEF and the flow's settings to the floorplan and scan targets of the plan."""
 import argparse
+import math
 import os
 import pathlib
 import re
@@ -120,6 +121,13 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
+def touches_reserved(low, high, half_width):
+    """Whether M7 metal whose centre line runs from x low to x high reaches a reserved track."""
+    reach = M7_HALF_WIDTH + half_width - 1e-6
+    first = M7_FIRST_TRACK + M7_PERIOD * (math.floor((low - reach - M7_FIRST_TRACK) / M7_PERIOD) + 1)
+    return first < high + reach
+
+
 def check(design, settings, sizes):
     failures = []
     die_llx, die_lly, die_urx, die_ury = design.die
@@ -236,21 +244,11 @@ def check(design, settings, sizes):
     if missing:
         failures.append(f"{missing} reserved M7 tracks without a full-height obstruction")
     for width, x in design.special_m7:
-        phase = (x - M7_FIRST_TRACK) % M7_PERIOD
-        if min(phase, M7_PERIOD - phase) < 0.032 + width / 2 - 1e-6:
+        if touches_reserved(x, x, width / 2):
             failures.append(f"M7 power at x {x:.3f} um touches a reserved track")
             break
 
-    touching = 0
-    for x1, y1, x2, y2 in design.signal_m7:
-        low, high = min(x1, x2) - M7_HALF_WIDTH, max(x1, x2) + M7_HALF_WIDTH
-        first = M7_FIRST_TRACK + M7_PERIOD * max(0, int((low - M7_FIRST_TRACK) // M7_PERIOD))
-        track = first
-        while track <= high + M7_PERIOD:
-            if low - M7_HALF_WIDTH + 1e-6 < track < high + M7_HALF_WIDTH - 1e-6:
-                touching += 1
-                break
-            track += M7_PERIOD
+    touching = sum(1 for x1, y1, x2, y2 in design.signal_m7 if touches_reserved(min(x1, x2), max(x1, x2), M7_HALF_WIDTH))
     if touching:
         failures.append(f"{touching} signal wires on M7 touch a reserved track")
 
@@ -320,6 +318,14 @@ def run(def_path, flow_dir, platform):
     return failures
 
 
+def run_text(text, flow_dir, platform):
+    """run() on a DEF given as text, through a temporary file."""
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "bad.def")
+        pathlib.Path(path).write_text(text)
+        return run(path, flow_dir, platform)
+
+
 def self_test(def_path, flow_dir, platform):
     text = pathlib.Path(def_path).read_text()
     if run(def_path, flow_dir, platform):
@@ -327,11 +333,7 @@ def self_test(def_path, flow_dir, platform):
         return 1
     # desc_valid moved from the north edge to the south edge
     match = re.search(r"(- desc_valid .*?\+ (?:PLACED|FIXED) \( (-?\d+) )(-?\d+)( \) )", text, re.DOTALL)
-    bad = text[:match.start(3)] + "0" + text[match.end(3):]
-    with tempfile.TemporaryDirectory() as folder:
-        bad_path = os.path.join(folder, "moved_pin.def")
-        pathlib.Path(bad_path).write_text(bad)
-        failures = run(bad_path, flow_dir, platform)
+    failures = run_text(text[:match.start(3)] + "0" + text[match.end(3):], flow_dir, platform)
     if not any("desc_valid" in failure for failure in failures):
         print("self-test: a pin moved to the south edge passes")
         return 1
@@ -340,11 +342,7 @@ def self_test(def_path, flow_dir, platform):
     if match:
         units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         reserved = str(round((M7_FIRST_TRACK + M7_PERIOD * 100) * units))
-        bad = text[:match.start(2)] + reserved + text[match.end(2):]
-        with tempfile.TemporaryDirectory() as folder:
-            bad_path = os.path.join(folder, "reserved_track.def")
-            pathlib.Path(bad_path).write_text(bad)
-            failures = run(bad_path, flow_dir, platform)
+        failures = run_text(text[:match.start(2)] + reserved + text[match.end(2):], flow_dir, platform)
         if not any("reserved track" in failure for failure in failures):
             print("self-test: a signal wire on a reserved M7 track passes")
             return 1
