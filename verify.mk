@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 6
 EQUIV_BUDGET ?= 900
 
 .PHONY: model-test vectors vectors-check unit function early equiv scan-shift reset-check reset-check-netlist picture \
-    vt-share check-final power-runs power-ratios macro-power own-checks signoff ci
+    vt-share check-final power-full power-light power-runs power-ratios macro-power own-checks signoff ci
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
@@ -53,29 +53,40 @@ check-final: eco
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --platform $(PLATFORM_DIR)
 
 # Power at TT from the bench's activity on the final netlist: full load, idle
-# and quarter load, each in a window that the bench prints.
-power-runs: eco macro-libs
+# and quarter load, each in a window that the bench prints. The whole sign-off
+# run already measures full load, so make signoff reads it from there.
+FULL_POWER_DIR ?= $(SIGNOFF_DIR)/power_full
+
+power-full: eco macro-libs
 	signoff run $(SIGNOFF_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_full
+
+power-light: eco macro-libs
 	signoff run $(SIGNOFF_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_idle \
 	    -D power_run=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
 	signoff run $(SIGNOFF_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_quarter \
 	    -D power_run=test=quarter -D power_from=quarter_start_ns -D power_to=quarter_end_ns
 
+power-runs: power-full power-light
+
 power-ratios:
-	$(PYTHON) scripts/power_ratios.py --full $(SIGNOFF_DIR)/power_full/report.json \
+	$(PYTHON) scripts/power_ratios.py --full $(FULL_POWER_DIR)/report.json \
 	    --idle $(SIGNOFF_DIR)/power_idle/report.json --quarter $(SIGNOFF_DIR)/power_quarter/report.json
 
 macro-power:
-	$(PYTHON) scripts/macro_power.py $(SIGNOFF_DIR)/power_full/power/instances.tsv
+	$(PYTHON) scripts/macro_power.py $(FULL_POWER_DIR)/power/instances.tsv
 
 own-checks: reset-check reset-check-netlist scan-shift vt-share check-final equiv
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the whole sign-off run, then the
-# project's own checks. Its failures are the next work.
+# project's own checks, which run whatever the verdict; the target fails if
+# either does. Its failures are the next work.
 signoff: views gds macro-libs
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP)
-	$(MAKE) own-checks power-runs power-ratios macro-power
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	$(MAKE) -k own-checks power-light || status=1; \
+	$(MAKE) -k power-ratios macro-power FULL_POWER_DIR=$(SIGNOFF_DIR)/$(TOP) || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # The whole list runs on every landing, from a clean checkout.

@@ -35,7 +35,7 @@ write_db $::env(FLOW_BUILD)/groute.odb
 # its own, because the implant layers differ. The pin bands' partial blockages only steered placement: the
 # filler skips them, which left the short rows between the two bitmap macros with n-well islands that no tap
 # reached, so they go first.
-foreach blockage [[ord::get_db_block] getBlockages] {
+foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 filler_placement [get_fill_cells]
