@@ -94,3 +94,11 @@ max = 4096
 figure = "latency_excess_times_lanes"
 value = "bench_descriptor_latency_cycles * bench_lanes - 88 * bench_lanes"
 max = 4096
+
+# OUTLINE
+# Fixed at RTL freeze: a core of 236.736 x 118.800 um (2:1 at 64% utilization)
+# inside a die of 240.192 x 123.120 um.
+[[goal]]
+figure = "die_area_um2"
+min = 29570
+max = 29575
