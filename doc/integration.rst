@@ -1,0 +1,470 @@
+=====================================================
+Page compression format selector: integration notes
+=====================================================
+
+The selector is hardened as one flat block in ASAP7, ``format_selector``,
+with its 26 SRAM macros inside. It runs at 1.5 GHz on ``clk``, and its IEEE
+1149.1 TAP runs on ``tck`` at up to 50 MHz. The chip places it as a hard
+macro, routes over it only on reserved M7 tracks and feeds it from bumps over
+its M9 grid. What the ports and registers do is in the interface
+specification, and the design behind it in the plan. The block is not yet
+signed off, and the project overview, section Status, lists what is open.
+
+Figures name the run that produced them (see the runs table). Run V01 is the
+hand-off view build of the L03 layout at commit 063ae2b. Figures that rest
+on the SRAM models are estimates, because the kit's memories are abstract.
+
+.. figure:: layout.png
+   :width: 900px
+
+   The routed block of run L03, drawn by ``make picture``. Cells are coloured
+   by unit: lanes in blue (even) and green (odd), ingress and word bus in
+   purple, selector yellow, allocator orange, egress red, configuration
+   registers pink, TAP and BIST control cyan, and buffers of the clock tree and
+   repair grey. The 24 lane macros stand in eight columns, the two bitmap
+   macros at the north end of the spine. The hatched stripes are the M9
+   supply straps.
+
+Outline and pins
+================
+
+The die is 240.192 x 123.120 um (29,572 um2) with its origin at the lower
+left. The core is inset 1.728 um on the west and east and 2.16 um on the south
+and north. The abstract is ``CLASS BLOCK`` and was built for the R0
+orientation, which the bump pattern below assumes.
+
+Every signal pin is a 24 x 84 nm rectangle on the die's edge. The ports are
+grouped by interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Span (um)
+     - Pitch (um)
+   * - South
+     - M5
+     - ``ingress_valid``, ``ingress_ready``, ``ingress_type[1:0]``,
+       ``ingress_tag[15:0]``
+     - x 93.228 to 95.052
+     - 0.096
+   * - South
+     - M5
+     - ``ingress_data[511:0]``, bit ``i`` of the eight words side by side
+       (``ingress_data[i]``, ``[64+i]`` up to ``[448+i]``, then ``i+1``)
+     - x 95.532 to 144.588
+     - 0.096
+   * - North
+     - M5
+     - ``desc_valid``, ``desc_ready``, ``desc_data[127:0]``
+     - x 94.140 to 118.908
+     - 0.192
+   * - North
+     - M5
+     - ``free_valid``, ``free_ready``, ``free_data[63:0]``
+     - x 121.116 to 133.596
+     - 0.192
+   * - West
+     - M4
+     - ``scan_out[15:0]`` and ``scan_in[15:0]`` in pairs, ``test_mode``,
+       ``scan_en``
+     - y 44.268 to 60.108
+     - 0.48
+   * - West
+     - M4
+     - ``clk`` (y 61.548), ``rst_n``, ``trst_n``, ``tck``, ``tms``, ``tdi``,
+       ``tdo`` (y 64.908)
+     - y 61.548 to 64.908
+     - 0.48
+
+The abstract gives every pin's exact position. The east edge has no pins. The
+function, width and clock of each port are in the interface specification,
+section Ports.
+
+Reserved M7 tracks
+==================
+
+M7 runs north to south with its tracks 64 nm apart, the first 16 nm from the
+die's west edge. Every third track, at x = 0.016 + 0.192 m um (m = 0 to
+1,250), belongs to the top level over the whole height of the block: 1,251
+tracks for its own crossing routes.
+
+The block keeps every reserved track free of its own metal:
+
+- its signal routes use M2 to M7, and every reserved track is a routing
+  obstruction in the block's database;
+- its M7 supply straps are single 32 nm wires on the free tracks between
+  (VSS at x = 1.808 + 2.688 k um, VDD at 1.872 + 2.688 k um), and every V6
+  and V7 cut lies on them;
+- the abstract leaves each reserved track open 48 nm either side of its
+  centre, which is a 32 nm wire on the track and 32 nm of spacing, and
+  obstructs the rest of M7.
+
+The M7 straps run to the die's north and south edges. Metal that the top
+level or an abutting block puts on a free track at those edges must keep the
+layer's spacing from the strap ends.
+
+No M7 shape of the L03 layout lies on a reserved track (``make picture``
+counts them), and the floorplan check tests this on every landing.
+
+.. figure:: layout_m7.png
+   :width: 900px
+
+   M7 alone on the routed block of run L03: signal wires amber, supply straps
+   red. The three windows below, 3 x 2 um each and enlarged 25.8 times, are
+   taken where M7 signal routing is densest (white frames above). In them the
+   reserved tracks are drawn in blue under the wires, and every one stays
+   clear.
+
+Power
+=====
+
+The grid has M1 and M2 rails on the rows, M5 straps of each net every
+2.688 um, M6 and M8 straps on one pitch of 5.376 um with VDD and VSS 2.688 um
+apart, the M7 straps above, and an M9 mesh. M8 and M9 carry only power, and
+the top level routes no signal over the block on them. The supply pins are
+the M9 straps, 2.0 um wide and 6.25 um apart for each net, from y = 2.151 to
+120.969 um:
+
+- VDD, 38 straps centred at x = 4.75 + 6.25 k um;
+- VSS, 37 straps centred at x = 7.75 + 6.25 k um.
+
+Bumps
+-----
+
+The block expects a VDD and VSS bump array at 50 um pitch, the nets
+alternating in both directions, with the first VDD bump at (25, 25) um from
+the block's origin. Ten bumps fall on the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row y (um)
+     - x = 25
+     - x = 75
+     - x = 125
+     - x = 175
+     - x = 225
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+An M9 pair is centred on every bump column, VDD 1.5 um west of the bump's
+centre and VSS 1.5 um east, so each bump lands on the strap of its own net.
+The chip places the block with its origin on its bump grid and the same VDD
+and VSS phase. The block's analysis feeds each bump into its strap at nine
+points 2 um apart, 1.3 um from the bump's centre, which stand for the spread
+of the pad.
+
+Drop budget
+-----------
+
+Drops of the levels of a hierarchy add, so the chip's budget is shared out.
+The block's share is its own limit, 3% per rail at 1.25 times full-load power,
+which is 2.4% at full-load power. It counts from the bumps down to the cells,
+with ideal sources at the bump sites. The package, the bumps and anything the
+chip puts between them and the block's M9 must fit in what remains of the
+chip's budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Measured
+     - Run
+   * - Static drop, VDD, full load
+     - 2.4%
+     - 1.38% (9.7 mV)
+     - L02, estimate
+   * - Static drop, VSS, full load
+     - 2.4%
+     - 1.12%
+     - L02, estimate
+   * - Power at full load, TT
+     - \-
+     - 34.5 mW, about 49 mA a rail at 0.70 V
+     - L02, estimate
+
+The L03 grid is that of L02 with longer M7 straps, and its drop was not
+measured again.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Insertion, SS / TT / FF (ps)
+     - Run
+   * - ``clk``
+     - ``clk``
+     - 666 ps (``func``, ``bist``), 5 ns (``shift``)
+     - 332.7 to 390.3 / 244.0 to 287.8 / 193.6 to 230.2
+     - V01
+   * - ``tck``
+     - ``tck``
+     - 20 ns or longer, asynchronous to ``clk``
+     - 158.5 to 168.0 / 119.1 to 126.4 / 96.5 to 102.6
+     - V01
+
+Insertion is the timing views' clock tree path, from the earliest register
+with the early derate to the latest with the late one, for a rising edge with
+no slew at the pin. Each view carries it, so the chip balances its tree
+against the view of the corner it times.
+
+The port budgets count from the mean clock arrival at the block's registers.
+From that arrival the outside has 267 ps of the period on the ingress port,
+300 ps on the free port and 333 ps on the descriptor port, in each direction.
+The registers on port paths must lie within 30 ps of the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at registers
+     - Port registers
+     - Worst off the mean (limit 30 ps)
+     - Run
+   * - SS
+     - 361.1 ps
+     - 1,680
+     - +16.9 ps
+     - V01
+   * - TT
+     - 265.4 ps
+     - 1,680
+     - +14.5 ps
+     - V01
+   * - FF
+     - 210.7 ps
+     - 1,680
+     - +13.1 ps
+     - V01
+
+No port crosses between ``clk`` and ``tck``. The TAP pins are timed on
+``tck`` with 10 ns of its period outside the block, and the crossings of the
+BIST request and status lie inside it.
+
+Resets
+======
+
+Both resets are active low and asynchronous, and each acts alone. The
+interface specification, section Reset, gives the cycle-level effect at every
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect while low
+     - After release
+   * - ``rst_n`` alone
+     - clears every core register. Pages, frees, descriptors and replies in
+       flight are lost, and a BIST stops with its status cleared. The TAP runs
+       on.
+     - two cycles of synchronization and about 260 cycles of bitmap fill, then
+       ``ingress_ready`` and ``free_ready`` rise with every slot free
+   * - ``trst_n`` alone
+     - the TAP enters Test-Logic-Reset at once, with or without ``tck``, with
+       IDCODE selected and ``tdo`` at 0. The core runs on, a BIST included.
+     - the TAP follows ``tms`` after two rising edges of ``tck``
+
+No port accepts a transfer while the logic behind it is in reset.
+``ingress_ready``, ``free_ready`` and ``desc_valid`` fall within four cycles of
+``rst_n`` going low and stay low until the fill after release is done. A beat
+or a free offered in the first cycle of ready is taken. ``rst_n`` may be
+asserted at any time. It enters a two-stage synchronizer, and the views bound
+the path from each reset pin to its synchronizer to one ``clk`` period.
+
+Test
+====
+
+Scan
+----
+
+Every ``clk`` register is on one of 16 chains from ``scan_in[i]`` to
+``scan_out[i]``. The TAP's registers, which reset asynchronously, are not.
+
+- ``test_mode`` is static, 1 for scan test and 0 in functional use. In test mode
+  each RAM wrapper holds its macro's enables low and passes its write data to
+  its read data register.
+- ``scan_en`` is 1 to shift and 0 to capture. It is timed on ``clk`` in
+  shift mode and reaches every clock gate's test enable.
+- Chains shift at up to 200 MHz. The scan ports have 2 ns of the 5 ns period
+  outside the block.
+- Scan flip-flops have only an inverted output, so a chain may invert its
+  data. With ``test_mode`` and ``scan_en`` at 0, ``scan_out`` is not
+  specified.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run
+   * - Chains
+     - 16, seven of 1,009 flops and nine of 1,010 (16,153 in all)
+     - V01
+   * - Shift through every chain of the routed netlist
+     - passed
+     - W01
+
+TAP
+---
+
+The TAP has a 4-bit instruction register that captures ``0001``. Unlike the
+standard, ``tdo`` changes on the rising edge of ``tck``, so a master that
+samples on the rising edge reads the same bits. The block has no pads and so
+no boundary-scan register. The interface specification, section Test access
+port, is the full description.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - ``0001``
+     - IDCODE, selected after reset
+     - 32 bits, ``0x15053001``
+   * - ``0100``
+     - BIST_RUN
+     - 1-bit bypass
+   * - ``0101``
+     - BIST_STATUS
+     - 27 bits: bit 0 done, bits 26:1 one fail bit a macro
+   * - ``1111`` and every other code
+     - BYPASS
+     - 1-bit bypass
+
+BIST
+----
+
+Each macro has its own March C- engine. A BIST run goes as follows:
+
+1. Load BIST_RUN. Its Update-IR raises the request, which stays up while
+   BIST_RUN is the instruction.
+2. The block drops ``free_ready`` at once, lets the page it has begun finish
+   entering, drops ``ingress_ready``, and waits until every page and
+   configuration packet taken has left on the descriptor port.
+3. All 26 engines then test their macros together, in about 2,700 ``clk``
+   cycles. ``desc_valid`` stays low.
+4. Load BIST_STATUS and shift out its 27 bits until bit 0 (done) reads 1. The
+   fail bits read 0 until done is seen.
+5. A core reset must follow before traffic resumes, because the macros hold
+   March data and the bitmaps must be filled again. ``ingress_ready`` and
+   ``free_ready`` stay low until then.
+
+A new run needs another instruction loaded before BIST_RUN. The status bit of
+each macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Status bit
+   * - Lane ``j`` page buffer 0 (``j`` = 0 to 7)
+     - ``gen_lane[j].u_lane.u_buffer_0.u_macro``
+     - 3 ``j`` + 1 (1, 4, 7 ... 22)
+   * - Lane ``j`` page buffer 1
+     - ``gen_lane[j].u_lane.u_buffer_1.u_macro``
+     - 3 ``j`` + 2 (2, 5, 8 ... 23)
+   * - Lane ``j`` hash table
+     - ``gen_lane[j].u_lane.u_hash_table.u_macro``
+     - 3 ``j`` + 3 (3, 6, 9 ... 24)
+   * - Bitmap of classes 0 and 1
+     - ``u_allocator.gen_bitmap[0].gen_macro_0.u_bitmap_0.u_macro``
+     - 25
+   * - Bitmap of classes 2 and 3
+     - ``u_allocator.gen_bitmap[1].gen_macro_1.u_bitmap_1.u_macro``
+     - 26
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Run
+   * - BIST through the TAP on the final netlist
+     - 26 macros pass, done 2,760 ns after BIST_RUN
+     - B01
+   * - A stuck bit in lane 6, page buffer 1
+     - exactly status bit 20 fails
+     - B02
+   * - A stuck bit in the bitmap of classes 2 and 3
+     - exactly status bit 26 fails
+     - B03
+
+Hand-off views
+==============
+
+``make views`` builds every view from the final layout, and ``make eco`` the
+final layout itself. The timing views and parasitics are each written in a
+session of their own corner, and the timing views from constraints without the
+driving cell at the ports, because the chip drives the ports with its own
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/views``
+     - Make target
+   * - Layout
+     - ``format_selector.gds`` (unit 0.25 nm)
+     - ``make eco``, copied by ``make views``
+   * - Abstract
+     - ``format_selector.lef``
+     - ``make views``
+   * - Timing, ``func`` mode at SS, TT and FF
+     - ``format_selector_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``make views``
+   * - Netlist
+     - ``format_selector.v``
+     - ``make views``
+   * - Parasitics at SS, TT and FF
+     - ``format_selector_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - ``make views``
+   * - Constraints of each mode
+     - ``format_selector_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
+     - ``make views``
+   * - Pictures
+     - ``doc/layout.png``, ``doc/layout_m7.png``
+     - ``make picture``
+
+Integration should note the following:
+
+- The kit's memories have no layout, so the three macro masters are empty
+  cells in the GDS. The chip's memories replace them, and their timing views
+  are typical only, with a 10% derate at every corner.
+- The kit has one set of extraction rules, so the three parasitics files carry
+  the same wires, and the corners differ in their cells alone.
+- The netlist holds the taps, fillers and decaps along with the logic, and no
+  supply connections.
+- The block's constraints are for timing the block alone. Each port delay in
+  them refers to a register inside the block that stands for the mean clock
+  arrival.
+
+Run V01 read these views and found four faults, each with a fix tried on the
+same layout: the abstract obstructed only the grown shapes of M1 to M6, which
+left up to 37% of a layer open to top-level routes; its supply pins included
+the M7 strap ends; every timing view's header gave 0.70 V and 25 C; and the
+GDS had no outline, so its extent stopped 1.728 um short of the abstract's
+width. The views are fit for integration once those fixes are in the flow and
+the views are built again.
