@@ -103,8 +103,8 @@ $(FLOW_DIR)/route.gds: $(FLOW_DIR)/route.odb scripts/stream_gds.py
 	@cat $(LOG_DIR)/gds.time
 
 # ECO
-# The ECO stage works on the routed database and leaves the final layout. With no pins listed in
-# FLOW_ECO_HOLD_PINS it only routes again what is open, and the final layout equals the routed one.
+# The ECO stage works on the routed database and leaves the final layout. It repairs hold again on the
+# extracted wires, pads the pins listed in FLOW_ECO_HOLD_PINS, and routes again what changed.
 eco: $(FINAL_DIR)/$(TOP).gds
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
 	$(call RUN_STAGE,eco)
@@ -161,7 +161,7 @@ clean:
 
 # Picture of the placed block.
 image: $(FLOW_DIR)/place.odb
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_DIR)/place.def LAYOUT_IMAGE=$(FLOW_DIR)/place.png \
-	    openroad -no_splash -gui -exit scripts/layout_image.tcl > $(LOG_DIR)/image.log 2>&1
+	$(PYTHON) scripts/layout_image.py $(FLOW_DIR)/place.def $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	    --picture $(FLOW_DIR)/place.png --m7 $(FLOW_DIR)/place_m7.png > $(LOG_DIR)/image.log 2>&1
 
 include verify.mk

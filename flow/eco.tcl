@@ -25,31 +25,35 @@ puts "eco: [llength $hold_pins] endpoints listed for hold"
 # Only new and resized cells may move: the others are locked around legalization.
 remove_fillers
 global_route -start_incremental
-if {[llength $hold_pins]} {
-    set placed {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend placed $inst
-        }
+set placed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend placed $inst
     }
-    set before [llength [$block getInsts]]
-    # The listed pins get a buffer each. The incremental global route takes the changed nets off their wires.
-    foreach pin $hold_pins {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
+}
+set before [llength [$block getInsts]]
+
+# The listed pins get a buffer each. The incremental global route takes the changed nets off their wires.
+foreach pin $hold_pins {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
+}
+
+# HOLD ON EXTRACTED WIRES
+# The routing stage repairs hold on global routes, and detailed routing took up to 4 ps of that back at the
+# fast corner. Hold is repaired again on the routed wires with 8 ps in hand, so that every mode keeps at least
+# 5 ps at sign-off.
+repair_timing -hold -hold_margin 8
+puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
+
+foreach inst $placed {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
     }
-    # A margin just under zero mends the ends that miss hold and pads none that meet it.
-    repair_timing -hold -hold_margin -0.1
-    puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
-    foreach inst $placed {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst $placed {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
+}
+detailed_placement
+foreach inst $placed {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
     }
 }
 global_route -end_incremental

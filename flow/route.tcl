@@ -14,6 +14,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # GLOBAL ROUTE
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+reread_constraints
 
 # REPAIR ON GLOBAL ROUTES
 # Slews keep 10% of their limit in hand, because extraction after detailed routing read up to 2% more. Hold

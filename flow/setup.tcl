@@ -18,6 +18,27 @@ set corner_tags {slow SS typical TT fast FF}
 set library_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 
 # The macros have a typical view only, so the same file serves every corner. Their 10% derate is in the SDC.
+# The platform's views do not mark the macros as such, so the port budgets' mean clock arrival counted their
+# clock pins among the tree's registers and put the reference up to 7 ps late at the fast corner (run H02).
+# The flow reads run-time copies that carry the macro attribute.
+proc macro_library {macro} {
+    set dir $::env(FLOW_BUILD)/lib/timing
+    file mkdir $dir
+    set channel [open $::lib_dir/$macro.lib]
+    set text [read $channel]
+    close $channel
+    set pattern [string map [list NAME $macro] {(\n\s*cell\s*\(\s*"?NAME"?\s*\)\s*\{)}]
+    set count [regsub $pattern $text "\\1\n    is_macro_cell : true;" text]
+    if {$count != 1} {
+        error "macro_library: no cell $macro in $::lib_dir/$macro.lib"
+    }
+    set path $dir/$macro.lib
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+    return $path
+}
+
 proc corner_libraries {corner} {
     set tag [dict get $::corner_tags $corner]
     set files {}
@@ -27,7 +48,7 @@ proc corner_libraries {corner} {
         }
     }
     foreach macro $::macro_masters {
-        lappend files $::lib_dir/$macro.lib
+        lappend files [macro_library $macro]
     }
     return $files
 }
@@ -390,10 +411,12 @@ proc report_flow_checks {stage} {
     close $channel
 }
 
-# Extracted parasitics reach the timer through a SPEF file.
+# Extracted parasitics reach the timer through a SPEF file. The SDC is read again on them, because the port
+# budgets' reference register is chosen from the clock arrivals at the time it is read.
 proc extract_for_timing {name} {
     set_extraction_rules_file $::platform/rcx_patterns.rules
     extract_parasitics
     write_spef $::env(FLOW_BUILD)/$name.spef
     read_spef $::env(FLOW_BUILD)/$name.spef
+    reread_constraints
 }
