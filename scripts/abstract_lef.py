@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Clear the top level's reserved M7 tracks out of the obstructions of the block's abstract LEF."""
+"""Clear the top level's reserved M7 tracks out of the obstructions of the block's abstract LEF, and keep the
+supply pins on M9 alone."""
 import argparse
 import math
 import re
@@ -10,6 +11,7 @@ M7_FIRST_TRACK = 0.016
 M7_PERIOD = 0.192
 M7_WIDTH = 0.032
 M7_SPACING = 0.032
+SUPPLY_LAYER = "M9"
 RECT = re.compile(r"^(\s*)RECT\s+(?:MASK\s+\d+\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;")
 
 
@@ -62,6 +64,55 @@ def clear_tracks(lines, half_clearance):
     return out, removed
 
 
+def supply_on_top_layer(lines):
+    """Drop the shapes of VDD and VSS off the supply layer: the M7 straps end on the die's edge, and the writer
+    makes pins of those ends, where the top level must not connect."""
+    out = []
+    pin = None
+    supply = False
+    layer = None
+    dropped = 0
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin, supply, layer = words[1], False, None
+        elif pin and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
+            supply = True
+        elif pin and words[:2] == ["END", pin]:
+            pin, supply, layer = None, False, None
+        elif supply and words[:1] == ["LAYER"]:
+            layer = words[1]
+            if layer != SUPPLY_LAYER:
+                continue
+        elif supply and words[:1] in (["RECT"], ["POLYGON"]) and layer != SUPPLY_LAYER:
+            dropped += 1
+            continue
+        out.append(line)
+    return out, dropped
+
+
+def supply_layers(lines):
+    """The layers of every supply pin's shapes, by pin."""
+    layers = {}
+    pin = None
+    supply = False
+    layer = None
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin, supply = words[1], False
+        elif pin and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
+            supply = True
+            layers[pin] = set()
+        elif pin and words[:2] == ["END", pin]:
+            pin, supply = None, False
+        elif supply and words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif supply and words[:1] in (["RECT"], ["POLYGON"]):
+            layers[pin].add(layer)
+    return layers
+
+
 def check(lines, half_clearance):
     """Count the M7 obstructions that still cover a reserved track."""
     faults = 0
@@ -96,11 +147,17 @@ def main():
     if faults:
         print(f"abstract_lef: {faults} M7 obstructions still cover a reserved track", file=sys.stderr)
         return 1
+    out, dropped = supply_on_top_layer(out)
+    layers = supply_layers(out)
+    if sorted(layers) != ["VDD", "VSS"] or any(found != {SUPPLY_LAYER} for found in layers.values()):
+        print(f"abstract_lef: supply pins must be VDD and VSS on {SUPPLY_LAYER} alone, found {layers}", file=sys.stderr)
+        return 1
     if not any(line.split()[:1] == ["MACRO"] for line in out):
         print("abstract_lef: no MACRO in the abstract", file=sys.stderr)
         return 1
     open(args.lef, "w").writelines(out)
-    print(f"abstract_lef: {removed} M7 obstructions cut around the reserved tracks")
+    print(f"abstract_lef: {removed} M7 obstructions cut around the reserved tracks, "
+          f"{dropped} supply shapes off {SUPPLY_LAYER} dropped")
     return 0
 
 
