@@ -11,7 +11,8 @@ SIGNOFF_JOBS ?= 6
 EQUIV_BUDGET ?= 900
 
 .PHONY: model-test vectors vectors-check unit function early equiv scan-shift reset-check reset-check-netlist picture \
-    vt-share check-final power-full power-light power-runs power-ratios macro-power own-checks signoff ci
+    vt-share check-final power-full power-light power-runs power-ratios macro-power own-checks signoff ci \
+    bist-netlist bist-stuck
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
@@ -46,6 +47,15 @@ reset-check:
 reset-check-netlist: views
 	tools/reset_check.sh $(FINAL_NETLIST) $(CHECK_DIR)/reset_netlist
 
+# BIST of every macro on the final netlist through the TAP, then with a stuck bit in one lane macro and in one
+# bitmap macro, where exactly that macro must fail.
+bist-netlist: views
+	tools/bist_netlist.sh $(FINAL_NETLIST) $(CHECK_DIR)/bist_netlist
+
+bist-stuck: views
+	tools/bist_netlist.sh $(FINAL_NETLIST) $(CHECK_DIR)/bist_stuck_lane '+bist_stuck=gen_lane[6].u_lane.u_buffer_1'
+	tools/bist_netlist.sh $(FINAL_NETLIST) $(CHECK_DIR)/bist_stuck_bitmap '+bist_stuck=gen_bitmap[1]'
+
 vt-share: eco
 	$(PYTHON) scripts/vt_share.py $(FINAL_DEF)
 
@@ -75,15 +85,18 @@ power-ratios:
 macro-power:
 	$(PYTHON) scripts/macro_power.py $(FULL_POWER_DIR)/power/instances.tsv
 
-own-checks: reset-check reset-check-netlist scan-shift vt-share check-final equiv
+own-checks: reset-check reset-check-netlist scan-shift bist-netlist bist-stuck vt-share check-final equiv
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the whole sign-off run, then the
 # project's own checks, which run whatever the verdict; the target fails if
-# either does. Its failures are the next work.
+# either does. Its failures are the next work. SIGNOFF_FLAGS=--record writes a
+# passing run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: views gds macro-libs
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
 	$(MAKE) -k own-checks power-light || status=1; \
 	$(MAKE) -k power-ratios macro-power FULL_POWER_DIR=$(SIGNOFF_DIR)/$(TOP) || status=1; \
 	exit $$status
@@ -98,11 +111,15 @@ ci:
 	$(MAKE) function
 	$(MAKE) ci-flow check check-final vt-share
 	$(MAKE) early
-	$(MAKE) scan-shift reset-check-netlist
+	$(MAKE) scan-shift reset-check-netlist bist-netlist bist-stuck
 	$(MAKE) equiv
 
 # PICTURE
-# The README's picture of the final layout: cells and macros, no wires.
+# The README's picture of the final layout, cells coloured by unit with the macros and the M9 grid, and the
+# M7 layer alone, where enlarged windows show the reserved tracks free.
 picture: eco
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=doc/layout.png LAYOUT_WIDTH=900 \
-	    openroad -no_splash -gui -exit scripts/layout_image.tcl > $(LOG_DIR)/picture.log 2>&1
+	@mkdir -p $(LOG_DIR)
+	$(PYTHON) scripts/layout_image.py $(FINAL_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
+	    --picture doc/layout.png --m7 doc/layout_m7.png --width 900 > $(LOG_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	@grep '^layout_image:' $(LOG_DIR)/picture.log

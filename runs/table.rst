@@ -118,5 +118,5 @@ something are beside this table.
      - \-
      - 0
      - 73,435
-     - 11,394 cells
+     - 19,397
      - ``decks_l03.rst``
