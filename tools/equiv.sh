@@ -1,14 +1,17 @@
 #!/usr/bin/env bash
-# Proves a netlist of the layout equal to the RTL with eqcheck, in functional
-# mode (scan_en and test_mode held low, scan outputs left out on both sides),
-# from both resets.
-# Usage: tools/equiv.sh NETLIST OUT_DIR [SYNTH_STAGES_DIR]
 set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
-netlist=$(realpath "$1")
+if [ $# -ne 3 ]; then
+  echo "usage: tools/equiv.sh NETLIST OUT_DIR SYNTH_STAGES_DIR" >&2
+  exit 2
+fi
+netlist=$(realpath -e "$1") || { echo "equiv: no netlist $1"; exit 1; }
 out=$(realpath -m "$2")
-stages=${3:-}
+# Without the synthesis stages as hints the search finds no relation in the budget.
+[ -f "$3/hints.lec" ] || { echo "equiv: no hints.lec in $3"; exit 1; }
+stages=$(realpath "$3")
+rm -rf "$out/in"
 mkdir -p "$out/in"
 lib_dir=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/lib/NLDM
 
@@ -38,6 +41,15 @@ gatesyn ref --top format_selector "${lib_args[@]}" "${box_args[@]}" --remove-por
   -o "$out/in/ref.v" --findings "$out/ref.findings" $sources > "$out/ref.log" 2>&1 \
   || { tail -20 "$out/ref.log"; exit 1; }
 
+# Where the reference holds an x (the egress queue reads past its third entry), the netlist may
+# give any value. Under golden_x: free the search finds no relation between the registers and
+# runs out of time.
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$out/ref.findings"; then
+  golden_x=dont_care
+  grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$out/ref.findings" | sed 's/^/equiv: reference finding: /'
+fi
+
 # CANDIDATE
 # The scan outputs and the cells with no function (fill, decap, tap) come out
 # of a copy of the netlist.
@@ -51,6 +63,9 @@ open(sys.argv[2], 'w').write(text)
 PY
 
 # JOB
+# Registers are free and matched through the synthesis stages. No reset is named, so the
+# netlist must act as the RTL from any power-up state. Only scan_en is held, and test_mode is
+# compared as a functional input.
 {
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -59,24 +74,22 @@ PY
   echo "verilog_design2_top: 'format_selector'"
   printf "liberty_files: ["; printf "'%s', " "${libs[@]}" | sed 's/, $//'; echo "]"
   echo "mode: replace"
-  echo "reset: {rst_n: 0, trst_n: 0}"
-  echo "reset_cycles: 8"
-  echo "unset_registers: chosen_after_reset"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: ['clk', 'tck']"
   echo "control_rule: off"
-  echo "constants: {scan_en: 0, test_mode: 0}"
-  [ -n "$stages" ] && echo "hints: ['$(realpath "$stages")']"
+  echo "constants: {scan_en: 0}"
+  echo "hints: ['$stages']"
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
-  echo "budget_wall_s: ${EQUIV_BUDGET:-3000}"
-  echo "threads: ${EQUIV_THREADS:-8}"
+  echo "budget_wall_s: ${EQUIV_BUDGET:-900}"
+  echo "threads: ${EQUIV_THREADS:-4}"
 } > "$out/job.yaml"
 
 cd "$out"
+rm -f report.json
 eqcheck --config job.yaml > eqcheck.out 2>&1
 status=$?
-tail -15 eqcheck.out
+tail -3 eqcheck.out
 echo "equiv: eqcheck exit $status"
 exit $status
