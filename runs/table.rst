@@ -98,9 +98,9 @@ something are beside this table.
      - \-
      - \-
      - ``grid_l02.rst``
-   * - E01-E06
-     - d212589
-     - equivalence of netlists and RTL
+   * - E01-E19
+     - d212589, 5e3598d
+     - equivalence of netlists and RTL; undecided to E06, proved from E11 (22 s on the routed netlist)
      - \-
      - \-
      - \-
