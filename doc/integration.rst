@@ -10,14 +10,15 @@ its M9 grid. What the ports and registers do is in the interface
 specification, and the design behind it in the plan. The block is not yet
 signed off, and the project overview, section Status, lists what is open.
 
-Figures name the run that produced them (see the runs table). Run V01 is the
-hand-off view build of the L03 layout at commit 063ae2b. Figures that rest
-on the SRAM models are estimates, because the kit's memories are abstract.
+Figures name the run that produced them (see the runs table). Run H03 is the
+final layout, of commit 447e561, and run V02 the hand-off views built from it
+with the view scripts of commit fe21312. Figures that rest on the SRAM models
+are estimates, because the kit's memories are abstract.
 
 .. figure:: layout.png
    :width: 900px
 
-   The routed block of run L03, drawn by ``make picture``. Cells are coloured
+   The routed block of run H03, drawn by ``make picture``. Cells are coloured
    by unit: lanes in blue (even) and green (odd), ingress and word bus in
    purple, selector yellow, allocator orange, egress red, configuration
    registers pink, TAP and BIST control cyan, and buffers of the clock tree and
@@ -106,13 +107,13 @@ The M7 straps run to the die's north and south edges. Metal that the top
 level or an abutting block puts on a free track at those edges must keep the
 layer's spacing from the strap ends.
 
-No M7 shape of the L03 layout lies on a reserved track (``make picture``
+No M7 shape of the H03 layout lies on a reserved track (``make picture``
 counts them), and the floorplan check tests this on every landing.
 
 .. figure:: layout_m7.png
    :width: 900px
 
-   M7 alone on the routed block of run L03: signal wires amber, supply straps
+   M7 alone on the routed block of run H03: signal wires amber, supply straps
    red. The three windows below, 3 x 2 um each and enlarged 25.8 times, are
    taken where M7 signal routing is densest (white frames above). In them the
    reserved tracks are drawn in blue under the wires, and every one stays
@@ -197,7 +198,7 @@ chip's budget.
      - 34.5 mW, about 49 mA a rail at 0.70 V
      - L02, estimate
 
-The L03 grid is that of L02 with longer M7 straps, and its drop was not
+The H03 grid is that of L02 with longer M7 straps, and its drop was not
 measured again.
 
 Clocks
@@ -214,13 +215,13 @@ Clocks
    * - ``clk``
      - ``clk``
      - 666 ps (``func``, ``bist``), 5 ns (``shift``)
-     - 332.7 to 390.3 / 244.0 to 287.8 / 193.6 to 230.2
-     - V01
+     - 332.1 to 390.6 / 244.8 to 286.9 / 194.2 to 229.7
+     - V02
    * - ``tck``
      - ``tck``
      - 20 ns or longer, asynchronous to ``clk``
-     - 158.5 to 168.0 / 119.1 to 126.4 / 96.5 to 102.6
-     - V01
+     - 159.8 to 167.5 / 119.9 to 126.1 / 97.1 to 102.3
+     - V02
 
 Insertion is the timing views' clock tree path, from the earliest register
 with the early derate to the latest with the late one, for a rising edge with
@@ -241,20 +242,23 @@ The registers on port paths must lie within 30 ps of the mean.
      - Worst off the mean (limit 30 ps)
      - Run
    * - SS
-     - 361.1 ps
+     - 361.4 ps
      - 1,680
-     - +16.9 ps
-     - V01
+     - +12.5 ps
+     - H03
    * - TT
-     - 265.4 ps
+     - 265.6 ps
      - 1,680
-     - +14.5 ps
-     - V01
+     - +11.5 ps
+     - H03
    * - FF
-     - 210.7 ps
+     - 211.0 ps
      - 1,680
-     - +13.1 ps
-     - V01
+     - +10.7 ps
+     - H03
+
+The mean counts registers alone, not the macros' clock pins. The offsets were
+read on the routed wires, before the final hold repair.
 
 No port crosses between ``clk`` and ``tck``. The TAP pins are timed on
 ``tck`` with 10 ns of its period outside the block, and the crossings of the
@@ -319,7 +323,7 @@ Every ``clk`` register is on one of 16 chains from ``scan_in[i]`` to
      - Run
    * - Chains
      - 16, seven of 1,009 flops and nine of 1,010 (16,153 in all)
-     - V01
+     - H03
    * - Shift through every chain of the routed netlist
      - passed
      - W01
@@ -401,7 +405,7 @@ each macro:
    * - Item
      - Result
      - Run
-   * - BIST through the TAP on the final netlist
+   * - BIST through the TAP on the routed netlist of L03
      - 26 macros pass, done 2,760 ns after BIST_RUN
      - B01
    * - A stuck bit in lane 6, page buffer 1
@@ -461,10 +465,13 @@ Integration should note the following:
   them refers to a register inside the block that stands for the mean clock
   arrival.
 
-Run V01 read these views and found four faults, each with a fix tried on the
-same layout: the abstract obstructed only the grown shapes of M1 to M6, which
-left up to 37% of a layer open to top-level routes; its supply pins included
-the M7 strap ends; every timing view's header gave 0.70 V and 25 C; and the
-GDS had no outline, so its extent stopped 1.728 um short of the abstract's
-width. The views are fit for integration once those fixes are in the flow and
-the views are built again.
+In run V02 the abstract blocks every layer in use over the whole die and
+leaves M7 open only on the reserved tracks, and its supply pins are the M9
+straps alone. Each timing view's header gives the voltage and temperature of
+its corner (SS 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C).
+
+The GDS still has no outline, so its extent stops at x = 238.464 um, 1.728 um
+short of the abstract's width. The outline would go on layer 235/0, which has
+not been through sign-off's DRC and LVS, so the stream does not write it. The
+GDS and the abstract share their origin, and the block must be placed by the
+abstract's size, not by the GDS extent.
