@@ -5,25 +5,28 @@ import pathlib
 import re
 import sys
 
-CLOCK_HZ = 1.5e9
+PERIOD_S = 0.666e-9
 IDLE_W = 0.05e-3
 
-# Full-access power is reached with every port accessed every cycle. Less the idle share, it is charged as
-# energy on the rising edge of each port's clock while that port is enabled (a 'when' on the clock pin), so
-# it follows the access rate whether or not the clock is gated. The idle share is the leakage.
-# 128x64: (2.0 - 0.05) mW / 1.5 GHz / 2 ports = 0.650 pJ per enabled edge.
-# 64x64:  (1.6 - 0.05) mW / 1.5 GHz / 2 ports = 0.517 pJ per enabled edge.
-# 256x64: (2.4 - 0.05) mW / 1.5 GHz / 1 port  = 1.567 pJ per enabled edge.
+# Full-access power less the idle share is charged as energy on each rising edge of a port's clock pin, with
+# no 'when'. Every macro clock pin is driven by a clock gate on the port's enable, so each edge there is an
+# access. A 'when' on the enable would weigh the edge rate by the enable's duty a second time, because the
+# power analysis takes the two as independent, and power would follow the square of the access rate.
+# The energy is taken at the signed-off period, so a macro accessed in every cycle draws exactly its estimate.
+# The idle share is the leakage.
+# 128x64: (2.0 - 0.05) mW x 0.666 ns / 2 ports = 0.6494 pJ per clock edge.
+# 64x64:  (1.6 - 0.05) mW x 0.666 ns / 2 ports = 0.5162 pJ per clock edge.
+# 256x64: (2.4 - 0.05) mW x 0.666 ns / 1 port  = 1.5651 pJ per clock edge.
 MACROS = {
-    "fakeregfile_128x64": {"full_w": 2.0e-3, "clocks": {"rclk": "ren_in", "wclk": "wen_in"}},
-    "fakeregfile_64x64": {"full_w": 1.6e-3, "clocks": {"rclk": "ren_in", "wclk": "wen_in"}},
-    "fakeram_256x64": {"full_w": 2.4e-3, "clocks": {"clk": "ce_in"}},
+    "fakeregfile_128x64": {"full_w": 2.0e-3, "clocks": ("rclk", "wclk")},
+    "fakeregfile_64x64": {"full_w": 1.6e-3, "clocks": ("rclk", "wclk")},
+    "fakeram_256x64": {"full_w": 2.4e-3, "clocks": ("clk",)},
 }
 
 
 def energy_pj(macro):
     spec = MACROS[macro]
-    return (spec["full_w"] - IDLE_W) / CLOCK_HZ / len(spec["clocks"]) * 1e12
+    return (spec["full_w"] - IDLE_W) * PERIOD_S / len(spec["clocks"]) * 1e12
 
 
 def pin_groups(text):
@@ -55,14 +58,17 @@ def convert(macro, text):
         raise ValueError(f"{macro}: expected leakage in uW and energy in pJ (V x pF)")
     clocks = MACROS[macro]["clocks"]
     energy = f"{energy_pj(macro):.4f}"
+    charged = []
     pieces = []
     last = 0
     for start, end, name in pin_groups(text):
         group = text[start:end]
         if "internal_power" in group:
             if name in clocks:
+                if "when" in group:
+                    raise ValueError(f"{macro}: the kit's view has a condition on the internal power of {name}")
                 group = set_power_values(group, energy, "0.0")
-                group = group.replace("internal_power(){", f'internal_power(){{\n            when : "{clocks[name]}";', 1)
+                charged.append(name)
             else:
                 group = set_power_values(group, "0.0", "0.0")
         pieces.append(text[last:start])
@@ -70,7 +76,7 @@ def convert(macro, text):
         last = end
     pieces.append(text[last:])
     text = "".join(pieces)
-    missing = [name for name in clocks if f'when : "{clocks[name]}"' not in text]
+    missing = [name for name in clocks if name not in charged]
     if missing:
         raise ValueError(f"{macro}: no internal power found on {missing}")
     text, count = re.subn(r"(?<!default_)cell_leakage_power\s*:\s*[0-9.eE+-]+\s*;", f"cell_leakage_power : {IDLE_W * 1e6:.3f};", text)
@@ -89,7 +95,7 @@ def main():
     for macro in MACROS:
         text = (args.kit_lib_dir / f"{macro}.lib").read_text()
         (args.out_dir / f"{macro}.lib").write_text(convert(macro, text))
-        print(f"{macro}: {energy_pj(macro):.3f} pJ per enabled clock edge, {IDLE_W * 1e3:.2f} mW leakage")
+        print(f"{macro}: {energy_pj(macro):.4f} pJ per rising clock edge, {IDLE_W * 1e3:.2f} mW leakage")
     return 0
 
 
