@@ -1,30 +1,61 @@
 #!/usr/bin/env python3
 """Idle and quarter-load standard-cell power against full load, from three sign-off power runs.
 
-Standard-cell power is the run's power less its macro and pad power. Each run
-names the bench run and window that gave its activity.
+Standard-cell power is the run's power less its macro and pad power, because the
+targets are set on standard-cell power and the macro figures rest on estimates.
+Each run's report names the bench run and the window that gave its activity.
 """
 import argparse
 import json
+import pathlib
+import re
 import sys
 
 LIMITS = {"idle": 15.0, "quarter": 40.0}
+FIGURES = ("power", "internal_power", "switching_power", "leakage_power", "clock_power", "macro_power")
 
 
-def cell_power(path):
+def read_report(path):
     with open(path) as handle:
         report = json.load(handle)
-    figures = report.get("figures", {})
     check = report.get("checks", {}).get("power", {})
     if check.get("status") not in ("pass", "fail"):
         raise ValueError(f"{path}: the power check did not run ({check.get('status')})")
-    missing = [name for name in ("power_mw", "macro_power_mw") if name not in figures]
+    figures = report.get("figures", {})
+    missing = [name for name in FIGURES if f"{name}_mw" not in figures]
     if missing:
-        raise ValueError(f"{path}: no {', '.join(missing)} in the figures")
-    total = float(figures["power_mw"])
-    macro = float(figures["macro_power_mw"])
-    pad = float(figures.get("pad_power_mw", 0.0))
-    return total - macro - pad, total, macro
+        raise ValueError(f"{path}: no {', '.join(name + '_mw' for name in missing)} in the figures")
+    values = {name: float(figures[f"{name}_mw"]) for name in FIGURES}
+    values["pad_power"] = float(figures.get("pad_power_mw", 0.0))
+    values["cells"] = values["power"] - values["macro_power"] - values["pad_power"]
+
+    # Bench run and window
+    run = None
+    for item in check.get("items", []):
+        found = re.search(r"on the run (\S+),", item.get("text", ""))
+        if item.get("name") == "total" and found:
+            run = found.group(1)
+    window = None
+    for note in check.get("notes", []):
+        found = re.search(r"counted from ([0-9.]+) to ([0-9.]+) ns", note)
+        if found:
+            window = (float(found.group(1)), float(found.group(2)))
+    if run is None or window is None:
+        raise ValueError(f"{path}: the report names no bench run or no window")
+    values["run"] = run
+    values["window"] = window
+    return values
+
+
+def describe(name, values):
+    start, end = values["window"]
+    return [
+        f"power_ratios: {name:7s} run {values['run']}, window {start:.1f} to {end:.1f} ns ({end - start:.1f} ns)",
+        f"power_ratios: {name:7s} total {values['power']:8.3f} mW, internal {values['internal_power']:.3f}, "
+        f"switching {values['switching_power']:.3f}, leakage {values['leakage_power']:.3f}, "
+        f"clock {values['clock_power']:.3f}, macro {values['macro_power']:.3f} (estimate), "
+        f"cells {values['cells']:.3f} mW",
+    ]
 
 
 def main():
@@ -32,25 +63,37 @@ def main():
     parser.add_argument("--full", required=True, help="report.json of the full-load run")
     parser.add_argument("--idle", required=True, help="report.json of the idle run")
     parser.add_argument("--quarter", required=True, help="report.json of the quarter-load run")
+    parser.add_argument("--out", type=pathlib.Path, help="also write the lines to this file")
     args = parser.parse_args()
-    try:
-        full, full_total, full_macro = cell_power(args.full)
-        loads = {name: cell_power(getattr(args, name)) for name in LIMITS}
-    except (OSError, ValueError, json.JSONDecodeError) as error:
-        print(f"power_ratios: {error}")
-        return 1
-    if full <= 0.0:
-        print(f"power_ratios: full-load cell power is {full} mW")
-        return 1
-    print(f"power_ratios: full    cells {full:8.3f} mW (all {full_total:.3f}, macros {full_macro:.3f})")
+    lines = []
     failed = False
-    for name, limit in LIMITS.items():
-        cells, total, macro = loads[name]
-        ratio = 100.0 * cells / full
-        verdict = "PASS" if ratio <= limit else "FAIL"
-        failed |= verdict == "FAIL"
-        print(f"power_ratios: {name:7s} cells {cells:8.3f} mW (all {total:.3f}, macros {macro:.3f}), "
-              f"{ratio:5.1f}% of full load, limit {limit:.0f}%: {verdict}")
+    try:
+        loads = {name: read_report(getattr(args, name)) for name in ("full", *LIMITS)}
+    except (OSError, ValueError, json.JSONDecodeError) as error:
+        lines.append(f"power_ratios: {error}")
+        loads = None
+        failed = True
+
+    if loads:
+        for name, values in loads.items():
+            lines += describe(name, values)
+        full = loads["full"]["cells"]
+        if full <= 0.0:
+            lines.append(f"power_ratios: full-load cell power is {full} mW")
+            failed = True
+        else:
+            for name, limit in LIMITS.items():
+                ratio = 100.0 * loads[name]["cells"] / full
+                verdict = "PASS" if ratio <= limit else "FAIL"
+                failed |= verdict == "FAIL"
+                lines.append(f"power_ratios: {name:7s} cells {loads[name]['cells']:8.3f} mW, "
+                             f"{ratio:5.1f}% of full load {full:.3f} mW, limit {limit:.0f}%: {verdict}")
+
+    lines.append(f"power_ratios: {'FAIL' if failed else 'PASS'}")
+    print("\n".join(lines))
+    if args.out:
+        args.out.parent.mkdir(parents=True, exist_ok=True)
+        args.out.write_text("\n".join(lines) + "\n")
     return 1 if failed else 0
 
 
