@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 6
 EQUIV_BUDGET ?= 900
 
 .PHONY: model-test vectors vectors-check unit function early equiv scan-shift reset-check reset-check-netlist picture \
-    vt-share check-final power-full power-light power-runs power-ratios macro-power own-checks signoff ci \
+    vt-share check-final power-reports power-ratios macro-power own-checks signoff ci \
     bist-netlist bist-stuck
 
 model-test:
@@ -63,27 +63,28 @@ check-final: eco
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --platform $(PLATFORM_DIR)
 
 # Power at TT from the bench's activity on the final netlist: full load, idle
-# and quarter load, each in a window that the bench prints. The whole sign-off
-# run already measures full load, so make signoff reads it from there.
+# and quarter load, each in the window that the bench prints. power-reports
+# leaves the three runs, the ratio check and the macro check in build/signoff.
+# The whole sign-off run already measures full load, so make signoff passes its
+# folder as FULL_POWER_DIR and that run is not repeated.
 FULL_POWER_DIR ?= $(SIGNOFF_DIR)/power_full
+POWER_RUN = signoff run $(SIGNOFF_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_$(1) \
+    -D power_run=test=$(2) -D power_from=$(2)_start_ns -D power_to=$(2)_end_ns
 
-power-full: eco macro-libs
-	signoff run $(SIGNOFF_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_full
-
-power-light: eco macro-libs
-	signoff run $(SIGNOFF_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_idle \
-	    -D power_run=test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns
-	signoff run $(SIGNOFF_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_quarter \
-	    -D power_run=test=quarter -D power_from=quarter_start_ns -D power_to=quarter_end_ns
-
-power-runs: power-full power-light
+power-reports: eco macro-libs
+	$(if $(filter $(SIGNOFF_DIR)/power_full,$(FULL_POWER_DIR)),$(call POWER_RUN,full,workload))
+	$(call POWER_RUN,idle,idle)
+	$(call POWER_RUN,quarter,quarter)
+	$(MAKE) -k power-ratios macro-power FULL_POWER_DIR=$(FULL_POWER_DIR)
 
 power-ratios:
 	$(PYTHON) scripts/power_ratios.py --full $(FULL_POWER_DIR)/report.json \
-	    --idle $(SIGNOFF_DIR)/power_idle/report.json --quarter $(SIGNOFF_DIR)/power_quarter/report.json
+	    --idle $(SIGNOFF_DIR)/power_idle/report.json --quarter $(SIGNOFF_DIR)/power_quarter/report.json \
+	    --out $(SIGNOFF_DIR)/power_ratios.txt
 
 macro-power:
-	$(PYTHON) scripts/macro_power.py $(FULL_POWER_DIR)/power/instances.tsv
+	$(PYTHON) scripts/macro_power.py $(FULL_POWER_DIR)/power/instances.tsv \
+	    --activity $(FULL_POWER_DIR)/activity/activity.tcl
 
 own-checks: reset-check reset-check-netlist scan-shift bist-netlist bist-stuck vt-share check-final equiv
 
@@ -97,8 +98,8 @@ SIGNOFF_FLAGS ?=
 signoff: views gds macro-libs
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
-	$(MAKE) -k own-checks power-light || status=1; \
-	$(MAKE) -k power-ratios macro-power FULL_POWER_DIR=$(SIGNOFF_DIR)/$(TOP) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k power-reports FULL_POWER_DIR=$(SIGNOFF_DIR)/$(TOP) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
