@@ -43,6 +43,10 @@ foreach pin $hold_pins {
 # fast corner. Hold is repaired again on the routed wires with 8 ps in hand, so that every mode keeps at least
 # 5 ps at sign-off.
 repair_timing -hold -hold_margin 8
+
+# SLEWS
+# The test controls' nets carry no slew under case analysis, so slews are repaired with it lifted.
+repair_slews -slew_margin 10
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
 
 foreach inst $placed {

@@ -156,6 +156,10 @@ proc read_timing {{tree_built 0}} {
 # Port budgets count from the mean arrival of the built tree, so the SDC is read again once the tree stands.
 proc reread_constraints {} {
     set ::clock_tree_built 1
+    read_mode_constraints
+}
+
+proc read_mode_constraints {} {
     if {[llength $::flow_corners] == 1} {
         read_constraints $::env(FLOW_SDC)
     } else {
@@ -164,6 +168,26 @@ proc reread_constraints {} {
         }
         set_mode func
     }
+}
+
+# SLEW REPAIR
+# Under case analysis the nets behind test_mode and scan_en are constants and carry no slew in the timer, so
+# repair_design leaves them alone, while sign-off holds every net to the slew limit (run W02: 18 pins on the
+# test-mode net of a bitmap wrapper at 327 ps, limit 320). The ECO stage repairs slews with the case analysis
+# lifted.
+proc repair_slews {args} {
+    set held [get_ports {test_mode scan_en}]
+    if {[llength $::flow_corners] == 1} {
+        unset_case_analysis $held
+    } else {
+        foreach mode $::flow_modes {
+            set_mode $mode
+            unset_case_analysis $held
+        }
+        set_mode func
+    }
+    repair_design {*}$args {*}[tool_option repair_design]
+    read_mode_constraints
 }
 
 # REPORTS
