@@ -1560,10 +1560,9 @@ module format_selector_tb;
     endtask
 
     // A TAP reset while the engines run must leave them running.
-    task automatic check_bist(int stuck);
+    task automatic check_bist(logic [31:0] expected);
       bit done;
       logic [31:0] fails;
-      logic [31:0] expected;
       int polls;
 
       phase = "TAP reset during BIST";
@@ -1584,7 +1583,6 @@ module format_selector_tb;
         if (polls > 40)
           fail("BIST done did not rise within 40 status reads");
       end while (!done);
-      expected = stuck < 0 ? 32'h0 : (32'h1 << stuck);
       if (fails !== expected)
         fail($sformatf("BIST fail bits %b, expected %b", fails, expected));
       $display("BIST done after %0d status reads, %0d cycles after the request, fail bits %b", polls,
@@ -1645,7 +1643,7 @@ module format_selector_tb;
       bist_request_cycle = cycle;
       $display("BIST requested at beat %0d of a page", assembler.beat);
       wait_bist_drain();
-      check_bist(stuck);
+      check_bist(stuck < 0 ? 32'h0 : (32'h1 << stuck));
 
       // The result outlives a TAP reset; a core reset clears it and reopens the ports.
       phase = "TAP reset after BIST";
@@ -1670,6 +1668,35 @@ module format_selector_tb;
           make_mixed_page(index);
           queue_page(0);
         end
+        void'(queue_read(8'd1));
+        wait_drained(4000);
+      end
+      tap_instruction(IR_IDCODE);
+      check_idcode();
+
+      // In test mode the macros stay idle and a read returns the write data register. Every
+      // engine then reads back the ones of its first (r0, w1) element where it expects zeros, so
+      // all fail bits must be set.
+      phase = "BIST in test mode";
+      assert_core_reset();
+      test_mode = 1'b1;
+      wait_cycles(10);
+      release_core_reset();
+      tap_instruction(IR_BIST_RUN);
+      bist_request_cycle = cycle;
+      wait_bist_drain();
+      check_bist((32'h1 << (3 * lanes + 2)) - 1);
+
+      phase = "core reset after the test-mode BIST";
+      assert_core_reset();
+      test_mode = 1'b0;
+      wait_cycles(10);
+      release_core_reset();
+      check_status_cleared();
+      if (stuck < 0) begin
+        phase = "traffic after the test-mode BIST";
+        make_mixed_page(1);
+        queue_page(0);
         void'(queue_read(8'd1));
         wait_drained(4000);
       end
