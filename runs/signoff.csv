@@ -1,0 +1,26 @@
+name,figure,value
+format_selector,bench_cycles,25556
+format_selector,bench_descriptor_latency_cycles,549
+format_selector,bench_idle_end_ns,10309.3
+format_selector,bench_idle_start_ns,296
+format_selector,bench_lanes,8
+format_selector,bench_page_interval_cycles,512
+format_selector,bench_quarter_end_ns,13936.4
+format_selector,bench_quarter_start_ns,296.7
+format_selector,bench_workload_end_ns,16654
+format_selector,bench_workload_start_ns,2357
+format_selector,cell_area_um2,11504.6
+format_selector,core_area_um2,28124.2
+format_selector,die_area_um2,29572.4
+format_selector,excepted_endpoints,186
+format_selector,exceptions,13
+format_selector,hold_slack_ns,0.006448
+format_selector,latency_excess_times_lanes,3688
+format_selector,max_delays_ns,0.666
+format_selector,page_interval_times_lanes,4096
+format_selector,period_ns,0.666
+format_selector,power_mw,36.213
+format_selector,setup_slack_ns,0.019266
+format_selector,synth_cells,54801
+format_selector,timed_endpoints,119031
+format_selector,wire_length_um,502942
