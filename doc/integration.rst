@@ -7,18 +7,21 @@ with its 26 SRAM macros inside. It runs at 1.5 GHz on ``clk``, and its IEEE
 1149.1 TAP runs on ``tck`` at up to 50 MHz. The chip places it as a hard
 macro, routes over it only on reserved M7 tracks and feeds it from bumps over
 its M9 grid. What the ports and registers do is in the interface
-specification, and the design behind it in the plan. The block is not yet
-signed off, and the project overview, section Status, lists what is open.
+specification, and the design behind it in the plan. The block is signed
+off by run W03 (SIGNOFF PASS), and the project overview, section Status,
+lists what is still open.
 
-Figures name the run that produced them (see the runs table). Run H03 is the
-final layout, of commit 447e561, and run V02 the hand-off views built from it
-with the view scripts of commit fe21312. Figures that rest on the SRAM models
-are estimates, because the kit's memories are abstract.
+Figures name the run that produced them (see the runs table). Run H05 is the
+final layout, of commit 3506318, and W03 the whole sign-off run on it. H05 is
+the layout of run H03 with two nets repaired for slew in the ECO stage, so
+the figures that name H03, and those of V02, the hand-off views built from
+H03, stand for it. Figures that rest on the SRAM models are estimates,
+because the kit's memories are abstract.
 
 .. figure:: layout.png
    :width: 900px
 
-   The routed block of run H03, drawn by ``make picture``. Cells are coloured
+   The routed block of run H05, drawn by ``make picture``. Cells are coloured
    by unit: lanes in blue (even) and green (odd), ingress and word bus in
    purple, selector yellow, allocator orange, egress red, configuration
    registers pink, TAP and BIST control cyan, and buffers of the clock tree and
@@ -107,13 +110,13 @@ The M7 straps run to the die's north and south edges. Metal that the top
 level or an abutting block puts on a free track at those edges must keep the
 layer's spacing from the strap ends.
 
-No M7 shape of the H03 layout lies on a reserved track (``make picture``
+No M7 shape of the H05 layout lies on a reserved track (``make picture``
 counts them), and the floorplan check tests this on every landing.
 
 .. figure:: layout_m7.png
    :width: 900px
 
-   M7 alone on the routed block of run H03: signal wires amber, supply straps
+   M7 alone on the routed block of run H05: signal wires amber, supply straps
    red. The three windows below, 3 x 2 um each and enlarged 25.8 times, are
    taken where M7 signal routing is densest (white frames above). In them the
    reserved tracks are drawn in blue under the wires, and every one stays
@@ -187,19 +190,18 @@ chip's budget.
      - Run
    * - Static drop, VDD, full load
      - 2.4%
-     - 1.38% (9.7 mV)
-     - L02, estimate
+     - 1.39% (9.8 mV)
+     - W03, estimate
    * - Static drop, VSS, full load
      - 2.4%
-     - 1.12%
-     - L02, estimate
+     - 1.11% (7.8 mV)
+     - W03, estimate
    * - Power at full load, TT
      - \-
-     - 34.5 mW, about 49 mA a rail at 0.70 V
-     - L02, estimate
+     - 36.2 mW, about 52 mA a rail at 0.70 V
+     - W03, estimate
 
-The H03 grid is that of L02 with longer M7 straps, and its drop was not
-measured again.
+The drop was measured on the final layout (H05, whose grid is that of H03).
 
 Clocks
 ======
@@ -326,7 +328,7 @@ Every ``clk`` register is on one of 16 chains from ``scan_in[i]`` to
      - H03
    * - Shift through every chain of the routed netlist
      - passed
-     - W01
+     - W03
 
 TAP
 ---
@@ -405,15 +407,15 @@ each macro:
    * - Item
      - Result
      - Run
-   * - BIST through the TAP on the routed netlist of L03
+   * - BIST through the TAP on the routed netlist of H05
      - 26 macros pass, done 2,760 ns after BIST_RUN
-     - B01
+     - W03 (B01 on L03)
    * - A stuck bit in lane 6, page buffer 1
      - exactly status bit 20 fails
-     - B02
+     - W03 (B02 on L03)
    * - A stuck bit in the bitmap of classes 2 and 3
      - exactly status bit 26 fails
-     - B03
+     - W03 (B03 on L03)
 
 Hand-off views
 ==============

@@ -177,3 +177,24 @@ Not checked
   and the new views. With ``FULL_POWER_DIR`` set to the whole run's folder the
   macro check reads that run's ``activity/activity.tcl``, which was not seen in
   a whole run.
+
+On the final layout
+===================
+
+``make signoff`` in run W03 (commit 3506318, layout H05) made the three
+reports again with ``make power-reports``, full load from the whole run:
+
+.. code-block:: text
+
+   power_ratios: full    total   36.213 mW, internal 27.967, switching 6.881, leakage 1.364, clock 8.200, macro 15.665 (estimate), cells 20.548 mW
+   power_ratios: idle    total    4.057 mW, internal 1.785, switching 0.878, leakage 1.394, clock 1.744, macro 1.300 (estimate), cells 2.757 mW
+   power_ratios: quarter total   12.185 mW, internal 8.438, switching 2.379, leakage 1.368, clock 3.476, macro 4.888 (estimate), cells 7.296 mW
+   power_ratios: idle    cells    2.757 mW,  13.4% of full load 20.548 mW, limit 15%: PASS
+   power_ratios: quarter cells    7.296 mW,  35.5% of full load 20.548 mW, limit 40%: PASS
+   macro_power: fakeregfile_128x64   16 x mean  0.172 mW,   8.6% of the 2.0 mW full-access estimate: PASS
+   macro_power: fakeregfile_64x64     8 x mean  1.591 mW,  99.4% of the 1.6 mW full-access estimate: PASS
+   macro_power: fakeram_256x64        2 x mean  0.057 mW,   2.4% of the 2.4 mW full-access estimate: PASS
+
+The windows are those above (full 2,357 to 16,654 ns, idle 296 to 10,309 ns,
+quarter 297 to 13,936 ns). The drop at this full-load power was measured by
+the same run: VDD 1.39%, VSS 1.11% (whole-run record W03).

@@ -120,3 +120,113 @@ something are beside this table.
      - 73,435
      - 19,397
      - ``decks_l03.rst``
+   * - V01
+     - 063ae2b
+     - hand-off views of the L03 layout, read and checked
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``views_v01.rst``
+   * - B01-B03
+     - fd0d290
+     - memory BIST through the TAP on the L03 netlist; stuck bit in a lane and a bitmap macro
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``bist_b01.rst``
+   * - H01
+     - 063ae2b
+     - sign-off slack on the L03 layout, worst hold paths
+     - +18.7
+     - 0
+     - +1.4
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``hold_h01.rst``
+   * - H02
+     - 063ae2b and an ECO change not committed
+     - H01 with hold repaired on the routed wires, 10 ps in hand (not kept)
+     - +18.5
+     - 0
+     - +4.6
+     - \-
+     - \-
+     - 75,018
+     - \-
+     - ``hold_h01.rst``
+   * - W02 (H03)
+     - c189f37
+     - whole sign-off run from a clean checkout; layout H03 (commit 447e561)
+     - +21.4
+     - 0
+     - +6.8
+     - 20 edges, free tracks left
+     - 0
+     - 74,916
+     - 19,508
+     - ``hold_h01.rst``, ``slew_w02.rst``
+   * - PW02
+     - 8b37458
+     - power runs on the fe21312 layout, macro power views fixed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``power_pw02.rst``
+   * - V02
+     - fe21312
+     - hand-off views of H03 with the fixed abstract and Liberty headers
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``views_v02.rst``
+   * - H04
+     - 3b4dc1b and a flow change not committed
+     - slew repaired with the case analysis lifted in every stage (not kept)
+     - +8.2
+     - 0
+     - +9.4
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``slew_w02.rst``
+   * - M01
+     - 1fbca4a
+     - mutants check after the test-mode BIST run was added
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``mutants_m01.rst``
+   * - W03 (H05)
+     - 3506318
+     - whole sign-off run from a clean checkout, with own checks and power reports: SIGNOFF PASS
+     - +19.3
+     - 0
+     - +6.4
+     - 20 edges, free tracks left
+     - 0
+     - 74,918
+     - 19,508
+     - ``whole_w03.rst``, ``power_pw02.rst``
