@@ -230,3 +230,14 @@ something are beside this table.
      - 74,918
      - 19,508
      - ``whole_w03.rst``, ``power_pw02.rst``
+   * - R01
+     - 3120db7
+     - release run (signoff run --release) on the W03 layout: SIGNOFF PASS, record 27 of 27
+     - +19.3
+     - 0
+     - +6.4
+     - \-
+     - 0
+     - 74,918
+     - 19,508
+     - ``whole_w03.rst``

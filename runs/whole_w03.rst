@@ -91,3 +91,25 @@ DRC ran the deck on 63 of the die's 312 windows, which it samples; the other
 249 windows were not checked by the deck. Its 64,652 markers lie in 14 rules
 that stock blocks break too, and are not judged. The drop and power figures are estimates, because the
 macros' power is the specified per-access figure.
+
+R01: the release run, commit 3120db7
+====================================
+
+Commit 3120db7 adds to 3506318 the recorded figures, the run records and the
+bench's BIST phase in test mode (record M01); the layout's inputs are the
+same. A clone of 3120db7 was given a copy of W03's build, ``make views gds
+macro-libs`` found every stage up to date by content, and the final DEF
+equalled W03's byte for byte. ``signoff run --release -j 10`` then took 43
+minutes:
+
+.. code-block:: text
+
+   PASS  record       27 of 27 items passed
+   SIGNOFF PASS format_selector: 28 passed; not applicable: lock, frozen, antenna,
+         rebuilt, levels, faults
+
+Every figure matched W03's within the record's bounds. The bench change
+raised the control mutants to 17 of 20 (85%) and the branch coverage to
+98.9%. The own checks were not run again on this commit: their inputs (the
+final netlist and DEF, the RTL and the project's own benches) are those of
+W03.
