@@ -84,7 +84,7 @@ the netlist (451 checks each, no unknown output), the scan shift through all
 16 chains (16,153 flops), the memory BIST on the netlist (26 of 26 pass, and
 each stuck-bit run fails exactly its macro), the SLVT share (6.64% of 74,918
 cells), the floorplan check of the final DEF and the equivalence proof of the
-routed netlist (eqcheck exit 0). The power reports are in record PW02. The
+routed netlist (the equivalence tool exited 0). The power reports are in record PW02. The
 run's figures were written to ``runs/signoff.csv``.
 
 DRC ran the deck on 63 of the die's 312 windows, which it samples; the other
