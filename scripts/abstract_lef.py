@@ -64,14 +64,11 @@ def clear_tracks(lines, half_clearance):
     return out, removed
 
 
-def supply_on_top_layer(lines):
-    """Drop the shapes of VDD and VSS off the supply layer: the M7 straps end on the die's edge, and the writer
-    makes pins of those ends, where the top level must not connect."""
-    out = []
+def supply_pin_lines(lines):
+    """Each line with its words, the supply pin that it lies in (None outside one) and the layer of the shapes."""
     pin = None
     supply = False
     layer = None
-    dropped = 0
     for line in lines:
         words = line.split()
         if words[:1] == ["PIN"]:
@@ -82,11 +79,21 @@ def supply_on_top_layer(lines):
             pin, supply, layer = None, False, None
         elif supply and words[:1] == ["LAYER"]:
             layer = words[1]
-            if layer != SUPPLY_LAYER:
+        yield line, words, pin if supply else None, layer
+
+
+def supply_on_top_layer(lines):
+    """Drop the shapes of VDD and VSS off the supply layer: the M7 straps end on the die's edge, and the writer
+    makes pins of those ends, where the top level must not connect."""
+    out = []
+    dropped = 0
+    for line, words, pin, layer in supply_pin_lines(lines):
+        if pin and layer != SUPPLY_LAYER:
+            if words[:1] == ["LAYER"]:
                 continue
-        elif supply and words[:1] in (["RECT"], ["POLYGON"]) and layer != SUPPLY_LAYER:
-            dropped += 1
-            continue
+            if words[:1] in (["RECT"], ["POLYGON"]):
+                dropped += 1
+                continue
         out.append(line)
     return out, dropped
 
@@ -94,22 +101,11 @@ def supply_on_top_layer(lines):
 def supply_layers(lines):
     """The layers of every supply pin's shapes, by pin."""
     layers = {}
-    pin = None
-    supply = False
-    layer = None
-    for line in lines:
-        words = line.split()
-        if words[:1] == ["PIN"]:
-            pin, supply = words[1], False
-        elif pin and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
-            supply = True
-            layers[pin] = set()
-        elif pin and words[:2] == ["END", pin]:
-            pin, supply = None, False
-        elif supply and words[:1] == ["LAYER"]:
-            layer = words[1]
-        elif supply and words[:1] in (["RECT"], ["POLYGON"]):
-            layers[pin].add(layer)
+    for line, words, pin, layer in supply_pin_lines(lines):
+        if pin:
+            shapes = layers.setdefault(pin, set())
+            if words[:1] in (["RECT"], ["POLYGON"]):
+                shapes.add(layer)
     return layers
 
 
