@@ -91,8 +91,8 @@ own-checks: reset-check reset-check-netlist scan-shift bist-netlist bist-stuck v
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the whole sign-off run, then the
 # project's own checks, which run whatever the verdict; the target fails if
-# either does. Its failures are the next work. SIGNOFF_FLAGS=--record writes a
-# passing run's figures to runs/signoff.csv.
+# either does. Its failures are the next work. SIGNOFF_FLAGS=--record writes the
+# run's figures to runs/signoff.csv, pass or fail; only a passing run's are committed.
 SIGNOFF_FLAGS ?=
 
 signoff: views gds macro-libs
