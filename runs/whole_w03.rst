@@ -30,6 +30,11 @@ are not used. Its own checks were stopped once the next layout was ready.
 W03, commit 3506318, layout H05
 ===============================
 
+A first start with ``SIGNOFF_FLAGS="--release --record"`` ended at once in
+``SIGNOFF ERROR: CI and releases compare figures with the record; write it in
+a run of your own``, so the record was written by W03 and the release run made
+after it (R01). Its own checks had run on the built layout and were stopped.
+
 The sign-off run took 48 minutes with ``-j 10``; the own checks and the two
 light-load power runs followed.
 

@@ -24,32 +24,32 @@ run. The records of the runs are in [runs/](runs/table.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | W03 |
-| Throughput, page interval x lanes | at most 4096 | 512 x 8 = 4096 | W03 |
-| Descriptor latency | at most 600 cycles at 8 lanes | 549 cycles | W03 |
-| Setup, func and bist | no negative slack | SS +19.3 ps, TT +110.2, FF +160.0 | W03 |
-| Setup, shift | no negative slack | SS +449.9 ps, TT +525.6, FF +565.0 | W03 |
-| Hold, every mode | no negative slack (own target 5 ps at FF) | SS +21.4 ps, TT +13.5, FF +6.4 | W03 |
-| Skew at port registers | at most 33.3 ps | 28.8 ps | W03 |
-| Clock slew at typical | at most 60 ps | 32.3 ps | W03 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over | W03 |
-| Static IR drop at full-load power | at most 2.4% per rail | VDD 1.39% (9.8 mV), VSS 1.11% (7.8 mV), estimate | W03 |
-| Full-load power, TT | none | 36.21 mW, of which 15.66 mW macros (estimate) | W03 |
-| Idle standard-cell power against full load | at most 15% | 13.4% (2.76 of 20.55 mW) | W03 |
-| Quarter-load standard-cell power against full load | at most 40% | 35.5% (7.30 of 20.55 mW) | W03 |
-| SLVT share of cells | at most 28% | 6.64% of 74,918 cells | W03 |
-| DRC | no rule beyond a stock block's | 0 violations; the deck ran on 63 of 312 windows | W03 |
-| LVS | clean | 7 of 7 items | W03 |
-| Routing | no open, short or router violation | 0 | W03 |
-| Equivalence, sign-off's checks | pass | equiv 6 of 6, rtl 6 of 6 | W03 |
-| Equivalence of the routed netlist and the RTL | proved | proved by the equivalence tool | W03 |
-| Line and branch coverage | at least 90% | 98.7% and 98.3% | W03 |
-| Mutants caught, all and control | at least 85% and 70% | 86.7% (26 of 30) and 80% (16 of 20) | W03 |
-| Scan | 16 chains through every `clk` register | 16 chains of 1,009 or 1,010 flops, 16,153 in all, shifted clean | W03 |
-| Memory BIST on the routed netlist | every macro passes | 26 of 26; a stuck bit fails exactly its macro | W03 |
-| Reset, four-state, RTL and netlist | no unknown control output | 451 checks each, 0 errors | W03 |
-| Die area | 29,570 to 29,575 um2 | 29,572 um2 | W03 |
-| Placed cells | about 76,000 | 74,918 (69.4% utilization) | W03 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | W03, `3506318` |
+| Throughput, page interval x lanes | at most 4096 | 512 x 8 = 4096 | W03, `3506318` |
+| Descriptor latency | at most 600 cycles at 8 lanes | 549 cycles | W03, `3506318` |
+| Setup, func and bist | no negative slack | SS +19.3 ps, TT +110.2, FF +160.0 | W03, `3506318` |
+| Setup, shift | no negative slack | SS +449.9 ps, TT +525.6, FF +565.0 | W03, `3506318` |
+| Hold, every mode | no negative slack (own target 5 ps at FF) | SS +21.4 ps, TT +13.5, FF +6.4 | W03, `3506318` |
+| Skew at port registers | at most 33.3 ps | 28.8 ps | W03, `3506318` |
+| Clock slew at typical | at most 60 ps | 32.3 ps | W03, `3506318` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over | W03, `3506318` |
+| Static IR drop at full-load power | at most 2.4% per rail | VDD 1.39% (9.8 mV), VSS 1.11% (7.8 mV), estimate | W03, `3506318` |
+| Full-load power, TT | none | 36.21 mW, of which 15.66 mW macros (estimate) | W03, `3506318` |
+| Idle standard-cell power against full load | at most 15% | 13.4% (2.76 of 20.55 mW) | W03, `3506318` |
+| Quarter-load standard-cell power against full load | at most 40% | 35.5% (7.30 of 20.55 mW) | W03, `3506318` |
+| SLVT share of cells | at most 28% | 6.64% of 74,918 cells | W03, `3506318` |
+| DRC | no rule beyond a stock block's | 0 violations; the deck ran on 63 of 312 windows | W03, `3506318` |
+| LVS | clean | 7 of 7 items | W03, `3506318` |
+| Routing | no open, short or router violation | 0 | W03, `3506318` |
+| Equivalence, sign-off's checks | pass | equiv 6 of 6, rtl 6 of 6 | W03, `3506318` |
+| Equivalence of the routed netlist and the RTL | proved | proved by the equivalence tool | W03, `3506318` |
+| Line and branch coverage | at least 90% | 98.7% and 98.3% | W03, `3506318` |
+| Mutants caught, all and control | at least 85% and 70% | 86.7% (26 of 30) and 80% (16 of 20) | W03, `3506318` |
+| Scan | 16 chains through every `clk` register | 16 chains of 1,009 or 1,010 flops, 16,153 in all, shifted clean | W03, `3506318` |
+| Memory BIST on the routed netlist | every macro passes | 26 of 26; a stuck bit fails exactly its macro | W03, `3506318` |
+| Reset, four-state, RTL and netlist | no unknown control output | 451 checks each, 0 errors | W03, `3506318` |
+| Die area | 29,570 to 29,575 um2 | 29,572 um2 | W03, `3506318` |
+| Placed cells | about 76,000 | 74,918 (69.4% utilization) | W03, `3506318` |
 
 Figures that rest on the macros' power and timing views are estimates,
 because the kit's SRAM models are abstract: the macros have typical timing
