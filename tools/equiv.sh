@@ -28,7 +28,8 @@ for macro in $macros; do
 done
 
 # REFERENCE
-sources=$(python3 scripts/design_files.py design.json files | sed "s|^|$root/|")
+# DESIGN_JSON names the description whose RTL files are the reference (design.json by default).
+sources=$(python3 scripts/design_files.py "${DESIGN_JSON:-design.json}" files | sed "s|^|$root/|")
 lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
@@ -44,11 +45,17 @@ gatesyn ref --top format_selector "${lib_args[@]}" "${box_args[@]}" --remove-por
 # Where the reference holds an x (the egress queue reads past its third entry), the netlist may
 # give any value. Under golden_x: free the search finds no relation between the registers and
 # runs out of time.
+# With EQUIV_STRICT_X=1 a reference that holds an x fails the check instead.
 golden_x=free
 if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$out/ref.findings"; then
   golden_x=dont_care
   grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$out/ref.findings" | sed 's/^/equiv: reference finding: /'
+  if [ "${EQUIV_STRICT_X:-0}" = 1 ]; then
+    echo "equiv: the reference holds an x, and EQUIV_STRICT_X=1 allows none"
+    exit 1
+  fi
 fi
+echo "equiv: golden_x $golden_x"
 
 # CANDIDATE
 # The scan outputs and the cells with no function (fill, decap, tap) come out

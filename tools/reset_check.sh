@@ -2,7 +2,8 @@
 # Four-state reset check in poppy, on the RTL or on a netlist.
 # Usage: tools/reset_check.sh rtl OUT_DIR [PLUSARGS]
 #        tools/reset_check.sh NETLIST OUT_DIR [PLUSARGS]
-# +skip_tap_reset leaves trst_n high, a bad input on which the check must fail.
+# +skip_tap_reset leaves trst_n high, a bad input on which the check must fail. DESIGN_JSON names the
+# description whose RTL files are read (design.json by default).
 set -u
 cd "$(dirname "$0")/.."
 design=$1
@@ -11,7 +12,7 @@ shift 2
 mkdir -p "$out"
 if [ "$design" = rtl ]; then
   platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
-  sources=$(python3 scripts/design_files.py design.json files)
+  sources=$(python3 scripts/design_files.py "${DESIGN_JSON:-design.json}" files)
   sources="$sources -v $platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 else
   tools/cell_models.sh "$design" "$out" || exit 1
