@@ -399,6 +399,51 @@ Reset
      - the TAP leaves reset after two ``tck`` rising edges and then follows
        ``tms``.
 
+Descriptor queue pointers
+-------------------------
+
+Behind the head register that drives the descriptor port (``u_egress``), three
+queue entries are addressed by a 2-bit read pointer (``read_pointer``) and a
+2-bit write pointer (``write_pointer``). After a core reset each pointer holds
+0, 1 or 2 and steps from 2 to 0. The value 3 can only be reached from a state
+that no reset made, such as a scan load or an upset. Every value has a defined
+outcome:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pointer
+     - Value
+     - Where the queue uses it
+     - Next value after that use
+   * - read
+     - 0, 1, 2
+     - the head register loads that entry
+     - 1, 2, 0
+   * - read
+     - 3
+     - the head register loads 0 in all 128 bits
+     - 0
+   * - write
+     - 0, 1, 2
+     - that entry takes the pushed descriptor
+     - 1, 2, 0
+   * - write
+     - 3
+     - no entry is written, so the pushed descriptor is lost
+     - 0
+
+A pointer keeps its value in a cycle that does not use it, 3 included. The
+entry count (``buffer_count``) moves in the same way for every pointer value,
+and the head (``head_data``, valid in ``head_valid``) loads from an entry only
+when the count is not 0. With a count of 0 it takes the pushed descriptor
+directly.
+
+The zero word leaves as a page descriptor of format ZERO with tag 0. After a
+lost write, the count holds an entry that was never written, so that entry's
+older content leaves in its place. The pointers and the count stay out of step
+in this way until the next core reset.
+
 Test access port
 ================
 
