@@ -18,7 +18,28 @@ def layer_map(lyt):
     mapping = db.LayerMap()
     for entry in entries:
         mapping.map(entry.split(":")[0].strip() + " : " + entry.split(":")[1].strip())
-    return mapping
+    return mapping, entries
+
+
+def die_area(def_file):
+    """The bounding box of the DEF's DIEAREA points, in microns."""
+    header = []
+    with open(def_file) as text:
+        for line in text:
+            header.append(line)
+            if re.match(r"\s*(COMPONENTS|PINS|NETS)\b", line):
+                break
+    header = "".join(header)
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", header, re.M)
+    area = re.search(r"^\s*DIEAREA\s+(.*?);", header, re.M | re.S)
+    if not units or not area:
+        raise ValueError(f"{def_file}: no UNITS DISTANCE MICRONS or DIEAREA before the components")
+    points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area.group(1))]
+    if len(points) < 2:
+        raise ValueError(f"{def_file}: DIEAREA has {len(points)} points")
+    scale = int(units.group(1))
+    return db.DBox(min(x for x, _ in points) / scale, min(y for _, y in points) / scale,
+                   max(x for x, _ in points) / scale, max(y for _, y in points) / scale)
 
 
 def main():
@@ -35,8 +56,19 @@ def main():
     config = options.lefdef_config
     config.lef_files = [str(pathlib.Path(name).resolve()) for name in args.lef]
     config.read_lef_with_def = False
-    config.layer_map = layer_map(args.lyt)
+    mapping, entries = layer_map(args.lyt)
+    config.layer_map = mapping
     config.create_other_layers = False
+
+    # Die outline
+    # KLayout writes the DEF's DIEAREA as the top cell's outline. The platform's map names its layer DIEAREA.
+    outline = [entry.split(":")[1].strip() for entry in entries if entry.split(":")[0].strip() == "DIEAREA"]
+    if len(outline) != 1:
+        print(f"stream_gds: {args.lyt} maps DIEAREA {len(outline)} times, not once", file=sys.stderr)
+        return 1
+    config.produce_cell_outlines = True
+    config.cell_outline_layer = "DIEAREA"
+
     # Routing obstructions (the reserved M7 tracks) are for the router alone and stay out of the GDS.
     config.produce_blockages = False
     config.produce_obstructions = False
@@ -78,8 +110,18 @@ def main():
         if cell is not None and cell.name != top.name and cell.name not in used:
             layout.delete_cell(index)
 
+    # Extent against the die area
+    # The GDS must be exactly the die, outline included, so that it lines up with the abstract.
+    die = die_area(args.def_file).to_itype(layout.dbu)
+    outline_layer = layout.find_layer(db.LayerInfo.from_string(outline[0]))
+    drawn = db.Region(top.shapes(outline_layer)) if outline_layer is not None else db.Region()
+    if top.bbox() != die or not (drawn ^ db.Region(die)).is_empty():
+        print(f"stream_gds: extent {top.dbbox()} um and outline {drawn.bbox().to_dtype(layout.dbu)} um "
+              f"differ from the die area {die.to_dtype(layout.dbu)} um; nothing written", file=sys.stderr)
+        return 1
+
     layout.write(args.gds_file)
-    print(f"stream_gds: wrote {args.gds_file}, top {top.name}, {len(used)} cells")
+    print(f"stream_gds: wrote {args.gds_file}, top {top.name}, {len(used)} cells, extent {top.dbbox()} um")
     return 0
 
 
