@@ -45,14 +45,13 @@ gatesyn ref --top format_selector "${lib_args[@]}" "${box_args[@]}" --remove-por
 # Where the reference holds an x (the egress queue reads past its third entry), the netlist may
 # give any value. Under golden_x: free the search finds no relation between the registers and
 # runs out of time.
-# With EQUIV_STRICT_X=1 a reference that holds an x fails the check instead.
+# With EQUIV_STRICT_X=1 every x of the reference stays free, so the netlist must match it for each value
+# the x may take (the default x of the synthesized multiplexers, which the selects never reach, passes).
 golden_x=free
 if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$out/ref.findings"; then
-  golden_x=dont_care
   grep -E '^(x|undriven|full_case|parallel_case|warning) ' "$out/ref.findings" | sed 's/^/equiv: reference finding: /'
-  if [ "${EQUIV_STRICT_X:-0}" = 1 ]; then
-    echo "equiv: the reference holds an x, and EQUIV_STRICT_X=1 allows none"
-    exit 1
+  if [ "${EQUIV_STRICT_X:-0}" != 1 ]; then
+    golden_x=dont_care
   fi
 fi
 echo "equiv: golden_x $golden_x"
