@@ -30,7 +30,7 @@ export FLOW_CORE_SIZE
 export FLOW_VIEWS := $(abspath $(VIEWS_DIR))
 export FLOW_ECO_HOLD_PINS := $(abspath $(FLOW_ECO_HOLD_PINS))
 
-.PHONY: all synth floorplan place cts route gds eco views ci-flow check check-flow check-flow-selftest check-selftest macro-libs \
+.PHONY: all synth floorplan place cts route gds gds-selftest eco views ci-flow check check-flow check-flow-selftest check-selftest macro-libs \
     signoff-early image clean FORCE
 all: place check
 
@@ -117,18 +117,30 @@ $(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/eco.odb scripts/stream_gds.py
 	cp $(FLOW_DIR)/eco.odb $(FINAL_DIR)/$(TOP).odb
 	cp $(FLOW_DIR)/eco.gds $@
 
+# The stream must refuse a die area that leaves a cell outside it.
+gds-selftest:
+	@mkdir -p $(LOG_DIR)
+	! $(call STREAM,tests/cases/stream_gds/die_short.def,$(FLOW_DIR)/die_short.gds) > $(LOG_DIR)/gds_selftest.log 2>&1
+	grep 'differ from the die area' $(LOG_DIR)/gds_selftest.log
+
 # HAND-OFF VIEWS
 # One session a corner for the timing views and parasitics, so no view takes another corner's delays.
 views: $(VIEWS_DIR)/views.done
-$(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.stamp $(FINAL_DIR)/$(TOP).gds
-	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+# Arguments: the environment of the layout tool, the views' folder, the final layout's folder, the logs.
+define VIEWS_RECIPE
+	@mkdir -p $(2) $(4)
 	for corner in slow typical fast; do \
-	    FLOW_VIEW_CORNER=$$corner $(call TIMED,views_$$corner) $(PNR_CMD) flow/views.tcl \
-	        > $(LOG_DIR)/views_$$corner.log 2>&1 || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	    $(1) FLOW_VIEW_CORNER=$$corner /usr/bin/time -f "views_$$corner: %e s wall, %M kB peak" \
+	        -o $(4)/views_$$corner.time $(PNR_CMD) flow/views.tcl \
+	        > $(4)/views_$$corner.log 2>&1 || { tail -20 $(4)/views_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/abstract_lef.py $(VIEWS_DIR)/$(TOP).raw.lef $(VIEWS_DIR)/$(TOP).lef
-	cp $(FINAL_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).gds
-	@ls $(VIEWS_DIR) > $@; cat $@
+	$(PYTHON) scripts/abstract_lef.py $(2)/$(TOP).raw.lef $(2)/$(TOP).lef
+	cp $(3)/$(TOP).gds $(2)/$(TOP).gds
+	@ls $(2) > $(2)/views.done; cat $(2)/views.done
+endef
+
+$(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.stamp $(FINAL_DIR)/$(TOP).gds
+	$(call VIEWS_RECIPE,,$(VIEWS_DIR),$(FINAL_DIR),$(LOG_DIR))
 
 # CONTINUOUS INTEGRATION
 # The flow at full size through detailed routing, then the checks of its own reports.
@@ -164,4 +176,5 @@ image: $(FLOW_DIR)/place.odb
 	$(PYTHON) scripts/layout_image.py $(FLOW_DIR)/place.def $(addprefix --lef ,$(PLATFORM_LEFS)) \
 	    --picture $(FLOW_DIR)/place.png --m7 $(FLOW_DIR)/place_m7.png > $(LOG_DIR)/image.log 2>&1
 
+include eco.mk
 include verify.mk
