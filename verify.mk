@@ -1,17 +1,37 @@
 # VERIFICATION
 # Reference model, unit benches, the sign-off command and the project's own
 # checks of what sign-off does not measure.
+# The checks judge release 1.1, the functional ECO on release 1.0's layout, unless RELEASE=1.0 is given.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
 SIGNOFF_CONFIG := signoff/format_selector.toml
-SIGNOFF_DIR := $(BUILD)/signoff
-CHECK_DIR := $(BUILD)/checks
-FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_DIR := $(BUILD)/signoff-1.0
+CHECK_DIR := $(BUILD)/checks-1.0
+RELEASE_DESIGN := $(DESIGN_JSON)
+RELEASE_STRICT_X := 0
+RELEASE_STAGES := $(SYNTH_DIR)/stages
+RELEASE_LAYOUT := eco
+RELEASE_VIEWS := views
 FINAL_NETLIST := $(VIEWS_DIR)/$(TOP).v
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+else
+SIGNOFF_CONFIG := signoff/format_selector_eco.toml
+SIGNOFF_DIR := $(BUILD)/signoff
+CHECK_DIR := $(BUILD)/checks
+RELEASE_DESIGN := $(ECO_DESIGN)
+RELEASE_STRICT_X := 1
+RELEASE_STAGES := $(ECO_SYNTH_DIR)/stages
+RELEASE_LAYOUT := eco-layout
+RELEASE_VIEWS := eco-views
+FINAL_NETLIST := $(ECO_VIEWS_DIR)/$(TOP).v
+FINAL_DEF := $(ECO_FINAL_DIR)/$(TOP).def
+endif
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 6
 EQUIV_BUDGET ?= 900
 
 .PHONY: model-test vectors vectors-check unit function early equiv scan-shift reset-check reset-check-netlist picture \
-    vt-share check-final power-reports power-ratios macro-power own-checks signoff ci \
+    vt-share check-final power-reports power-ratios macro-power own-checks signoff signoff-1.0 ci \
     bist-netlist bist-stuck
 
 model-test:
@@ -26,40 +46,42 @@ vectors-check:
 unit:
 	tools/unit_benches.sh $(BUILD)
 
-function:
+function: eco-rtl
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/function
 
+# The placement that the early run judges is the flow's, before the ECO, so release 1.0's configuration
+# serves.
 early: $(FLOW_DIR)/place.odb macro-libs
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def --out $(SIGNOFF_DIR)/early
+	signoff run signoff/format_selector.toml --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff-early
 
 # OWN CHECKS
 # An undecided or failed proof is open work only while signoff/pending lists it.
-equiv: views
-	EQUIV_BUDGET=$(EQUIV_BUDGET) tools/equiv.sh $(FINAL_NETLIST) $(CHECK_DIR)/equiv $(SYNTH_DIR)/stages \
-	    || $(PYTHON) scripts/pending_row.py equiv_rtl
+equiv: $(RELEASE_VIEWS)
+	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_STRICT_X=$(RELEASE_STRICT_X) DESIGN_JSON=$(RELEASE_DESIGN) tools/equiv.sh $(FINAL_NETLIST) $(CHECK_DIR)/equiv \
+	    $(RELEASE_STAGES) || $(PYTHON) scripts/pending_row.py equiv_rtl
 
-scan-shift: views
+scan-shift: $(RELEASE_VIEWS)
 	tools/scan_shift.sh $(FINAL_NETLIST) $(CHECK_DIR)/scan_shift
 
-reset-check:
-	tools/reset_check.sh rtl $(CHECK_DIR)/reset_rtl
+reset-check: $(RELEASE_DESIGN)
+	DESIGN_JSON=$(RELEASE_DESIGN) tools/reset_check.sh rtl $(CHECK_DIR)/reset_rtl
 
-reset-check-netlist: views
+reset-check-netlist: $(RELEASE_VIEWS)
 	tools/reset_check.sh $(FINAL_NETLIST) $(CHECK_DIR)/reset_netlist
 
 # BIST of every macro on the final netlist through the TAP, then with a stuck bit in one lane macro and in one
 # bitmap macro, where exactly that macro must fail.
-bist-netlist: views
+bist-netlist: $(RELEASE_VIEWS)
 	tools/bist_netlist.sh $(FINAL_NETLIST) $(CHECK_DIR)/bist_netlist
 
-bist-stuck: views
+bist-stuck: $(RELEASE_VIEWS)
 	tools/bist_netlist.sh $(FINAL_NETLIST) $(CHECK_DIR)/bist_stuck_lane '+bist_stuck=gen_lane[6].u_lane.u_buffer_1'
 	tools/bist_netlist.sh $(FINAL_NETLIST) $(CHECK_DIR)/bist_stuck_bitmap '+bist_stuck=gen_bitmap[1]'
 
-vt-share: eco
+vt-share: $(RELEASE_LAYOUT)
 	$(PYTHON) scripts/vt_share.py $(FINAL_DEF)
 
-check-final: eco
+check-final: $(RELEASE_LAYOUT)
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) --platform $(PLATFORM_DIR)
 
 # Power at TT from the bench's activity on the final netlist: full load, idle
@@ -71,7 +93,7 @@ FULL_POWER_DIR ?= $(SIGNOFF_DIR)/power_full
 POWER_RUN = signoff run $(SIGNOFF_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_$(1) \
     -D power_run=test=$(2) -D power_from=$(2)_start_ns -D power_to=$(2)_end_ns
 
-power-reports: eco macro-libs
+power-reports: $(RELEASE_LAYOUT) macro-libs
 	$(if $(filter $(SIGNOFF_DIR)/power_full,$(FULL_POWER_DIR)),$(call POWER_RUN,full,workload))
 	$(call POWER_RUN,idle,idle)
 	$(call POWER_RUN,quarter,quarter)
@@ -95,12 +117,16 @@ own-checks: reset-check reset-check-netlist scan-shift bist-netlist bist-stuck v
 # run's figures to runs/signoff.csv, pass or fail; only a passing run's are committed.
 SIGNOFF_FLAGS ?=
 
-signoff: views gds macro-libs
+signoff: $(RELEASE_VIEWS) gds macro-libs
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k power-reports FULL_POWER_DIR=$(SIGNOFF_DIR)/$(TOP) || status=1; \
+	$(MAKE) -k own-checks RELEASE=$(RELEASE) || status=1; \
+	$(MAKE) -k power-reports RELEASE=$(RELEASE) FULL_POWER_DIR=$(SIGNOFF_DIR)/$(TOP) || status=1; \
 	exit $$status
+
+# Release 1.0, its layout and its configuration, as they were signed off.
+signoff-1.0:
+	$(MAKE) signoff RELEASE=1.0
 
 # CONTINUOUS INTEGRATION
 # The whole list runs on every landing, from a clean checkout.
@@ -108,9 +134,10 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) vectors-check
 	$(MAKE) unit
+	$(MAKE) eco-test gds-selftest
 	$(MAKE) reset-check
 	$(MAKE) function
-	$(MAKE) ci-flow check check-final vt-share
+	$(MAKE) ci-flow check eco-layout check-final vt-share
 	$(MAKE) early
 	$(MAKE) scan-shift reset-check-netlist bist-netlist bist-stuck
 	$(MAKE) equiv
@@ -118,7 +145,7 @@ ci:
 # PICTURE
 # The README's picture of the final layout, cells coloured by unit with the macros and the M9 grid, and the
 # M7 layer alone, where enlarged windows show the reserved tracks free.
-picture: eco
+picture: $(RELEASE_LAYOUT)
 	@mkdir -p $(LOG_DIR)
 	$(PYTHON) scripts/layout_image.py $(FINAL_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
 	    --picture doc/layout.png --m7 doc/layout_m7.png --width 900 > $(LOG_DIR)/picture.log 2>&1 \
