@@ -46,7 +46,8 @@
       "+test=reset",
       "+test=backpressure",
       "+test=bist",
-      "+test=bist_stuck +bist_stuck=gen_lane[3].u_lane.u_hash_table"
+      "+test=bist_stuck +bist_stuck=gen_lane[3].u_lane.u_hash_table",
+      "+test=long_allocation"
     ]
   },
   "spec": "doc/plan.rst",

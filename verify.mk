@@ -32,7 +32,7 @@ EQUIV_BUDGET ?= 900
 
 .PHONY: model-test vectors vectors-check unit function early equiv scan-shift reset-check reset-check-netlist picture \
     vt-share check-final power-reports power-ratios macro-power own-checks signoff signoff-1.0 ci \
-    bist-netlist bist-stuck
+    bist-netlist bist-stuck mutant-equiv
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
@@ -108,6 +108,11 @@ macro-power:
 	$(PYTHON) scripts/macro_power.py $(FULL_POWER_DIR)/power/instances.tsv \
 	    --activity $(FULL_POWER_DIR)/activity/activity.tcl
 
+# Equivalence from reset of the mutants that survive the sign-off draw, beside a caught mutant that must
+# differ. It fails while any survivor stays undecided (record M02), so it stands outside the own checks.
+mutant-equiv:
+	MUTANT_JOBS=4 EQUIV_THREADS=1 EQUIV_BUDGET=$(EQUIV_BUDGET) tools/mutant_equiv.sh $(CHECK_DIR)/mutant_equiv
+
 own-checks: reset-check reset-check-netlist scan-shift bist-netlist bist-stuck vt-share check-final equiv
 
 # SIGN-OFF
@@ -148,6 +153,7 @@ ci:
 picture: $(RELEASE_LAYOUT)
 	@mkdir -p $(LOG_DIR)
 	$(PYTHON) scripts/layout_image.py $(FINAL_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
-	    --picture doc/layout.png --m7 doc/layout_m7.png --width 900 > $(LOG_DIR)/picture.log 2>&1 \
+	    --picture doc/layout.png --m7 doc/layout_m7.png $(if $(filter 1.1,$(RELEASE)),--eco doc/layout_eco.png) \
+	    --width 900 > $(LOG_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	@grep '^layout_image:' $(LOG_DIR)/picture.log

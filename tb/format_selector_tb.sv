@@ -1334,6 +1334,56 @@ module format_selector_tb;
       $display("allocator: %0d pages, %0d frees, at most %0d open orders", page_done.size(), frees_taken, board.widest);
     endtask
 
+    // The summary of a class is searched in eight groups of 1024 slots. Only a full lowest group
+    // makes the search pick another one, and since a free can return only an allocated slot,
+    // nothing shorter than 1024 allocations of one class reaches it.
+    task automatic test_long_allocation();
+      logic [63:0] value;
+      int allocated;
+      int batch;
+      int first;
+      int freed [2] = '{1030, 1000};
+      int after_frees [3] = '{1000, 1030, 1032};
+
+      start_up();
+      phase = "class-0 region";
+      void'(queue_write(8'd4, 64'h0000_0000_0000_0A5A));
+      wait_drained(3000);
+
+      phase = "lowest group filled";
+      allocated = 0;
+      while (allocated < 1032) begin
+        batch = allocated < 1024 ? 128 : 8;
+        first = page_outputs.size();
+        make_class_page(0);
+        for (int index = 0; index < batch; index++)
+          queue_page(0);
+        wait_drained(batch * 600 + 3000);
+        for (int index = 0; index < batch; index++)
+          check_slot(page_outputs[first + index], 0, 16'h0A5A, allocated + index, "allocation in one class");
+        allocated += batch;
+      end
+      read_register(8'd8, value);
+      if (value != 64'(8192 - allocated))
+        fail($sformatf("FREE0 reads %0d after %0d allocations", value, allocated));
+
+      // A slot freed in the lowest group takes the search back there.
+      phase = "frees in the first two groups";
+      foreach (freed[index])
+        queue_free(0, freed[index], 16'h0A5A, 0, 1);
+      wait_drained(2000);
+      wait_cycles(100);
+      first = page_outputs.size();
+      foreach (after_frees[index]) begin
+        make_class_page(0);
+        queue_page(0);
+      end
+      wait_drained(3 * 600 + 3000);
+      foreach (after_frees[index])
+        check_slot(page_outputs[first + index], 0, 16'h0A5A, after_frees[index], "allocation after frees");
+      $display("long allocation: %0d pages, %0d frees", page_done.size(), frees_taken);
+    endtask
+
     task automatic test_reset();
       logic [63:0] value;
       tap_step_t steps[$];
@@ -1713,6 +1763,7 @@ module format_selector_tb;
     case (test_name)
       "workload", "backpressure": watchdog_cycles = 120000;
       "random", "formats", "allocator", "reset": watchdog_cycles = 150000;
+      "long_allocation": watchdog_cycles = 700000;
       default: watchdog_cycles = 60000;
     endcase
     case (test_name)
@@ -1724,6 +1775,7 @@ module format_selector_tb;
       "backpressure": tests.test_backpressure();
       "config": tests.test_config();
       "allocator": tests.test_allocator();
+      "long_allocation": tests.test_long_allocation();
       "reset": tests.test_reset();
       "bist", "bist_stuck": tests.test_bist();
       default: fail({"unknown test ", test_name});
