@@ -36,6 +36,8 @@ SIGNAL_COLOUR = 0xf5b041
 SUPPLY_COLOUR = 0xe2453c
 RESERVED_COLOUR = 0x4d86e8
 WINDOW_COLOUR = 0xffffff
+ECO_COLOUR = 0xffffff
+ECO_CELL = re.compile(r"\.eco_cell_")
 WINDOW_SIZE = (3.0, 2.0)  # um
 WINDOW_COUNT = 3
 
@@ -179,6 +181,41 @@ def draw_block(args, sizes, wires, die):
     print(f"layout_image: {args.picture}, {args.width} x {height} px")
 
 
+def draw_eco(args, sizes, wires):
+    """The part of the block that the functional ECO changed, its new cells in white over the others."""
+    picture = Picture(wires.dbu)
+    physical = picture.layer("physical", PHYSICAL_COLOUR)
+    buffers = picture.layer("buffers", BUFFER_COLOUR)
+    units = [(re.compile(pattern), picture.layer(name, colour)) for name, pattern, colour in UNITS]
+    macros = {name: picture.layer(name, colour, 0x000000) for name, colour in MACRO_COLOURS.items()}
+    patch = picture.layer("patch", ECO_COLOUR, 0x000000)
+    scale = round(1 / wires.dbu)
+    patched = db.Region()
+    count = 0
+    for name, master, x, y, orientation in def_components(args.def_file):
+        width, height = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = db.Box(x, y, x + round(width * scale), y + round(height * scale))
+        if ECO_CELL.search(name):
+            index = patch
+            patched.insert(box)
+            count += 1
+        elif master in macros:
+            index = macros[master]
+        elif PHYSICAL.match(master) or name.startswith("PHY_EDGE"):
+            index = physical
+        else:
+            index = next((layer for pattern, layer in units if pattern.match(name)), buffers)
+        picture.top.shapes(index).insert(box)
+    if count == 0:
+        raise ValueError("no cell of the functional ECO in the DEF")
+    box = patched.bbox().enlarged(5 * scale, 5 * scale)
+    height = picture.save(args.eco, box, args.width)
+    print(f"layout_image: {args.eco}, {count} ECO cells in ({box.left * wires.dbu:.1f}, {box.bottom * wires.dbu:.1f})"
+          f" to ({box.right * wires.dbu:.1f}, {box.top * wires.dbu:.1f}) um, {args.width} x {height} px")
+
+
 def draw_m7(args, wires, die):
     signal = layer_region(wires, "M7")
     supply = layer_region(wires, "M7.SUPPLY")
@@ -247,6 +284,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--picture", required=True, help="PNG of the whole block")
     parser.add_argument("--m7", required=True, help="PNG of the M7 layer")
+    parser.add_argument("--eco", help="PNG of the part that the functional ECO changed")
     parser.add_argument("--width", type=int, default=900)
     args = parser.parse_args()
 
@@ -255,6 +293,8 @@ def main():
     die = die_box(args.def_file)
     draw_block(args, sizes, wires, die)
     draw_m7(args, wires, die)
+    if args.eco:
+        draw_eco(args, sizes, wires)
     return 0
 
 
