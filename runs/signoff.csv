@@ -24,3 +24,28 @@ format_selector,setup_slack_ns,0.019266
 format_selector,synth_cells,54801
 format_selector,timed_endpoints,119031
 format_selector,wire_length_um,502942
+format_selector-eco,bench_cycles,25556
+format_selector-eco,bench_descriptor_latency_cycles,549
+format_selector-eco,bench_idle_end_ns,10309.3
+format_selector-eco,bench_idle_start_ns,296
+format_selector-eco,bench_lanes,8
+format_selector-eco,bench_page_interval_cycles,512
+format_selector-eco,bench_quarter_end_ns,13936.4
+format_selector-eco,bench_quarter_start_ns,296.7
+format_selector-eco,bench_workload_end_ns,16654
+format_selector-eco,bench_workload_start_ns,2357
+format_selector-eco,cell_area_um2,11523.1
+format_selector-eco,core_area_um2,28124.2
+format_selector-eco,die_area_um2,29572.4
+format_selector-eco,excepted_endpoints,186
+format_selector-eco,exceptions,13
+format_selector-eco,hold_slack_ns,0.006939
+format_selector-eco,latency_excess_times_lanes,3688
+format_selector-eco,max_delays_ns,0.666
+format_selector-eco,page_interval_times_lanes,4096
+format_selector-eco,period_ns,0.666
+format_selector-eco,power_mw,36.2189
+format_selector-eco,setup_slack_ns,0.021011
+format_selector-eco,synth_cells,54765
+format_selector-eco,timed_endpoints,119031
+format_selector-eco,wire_length_um,512036
