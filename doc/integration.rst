@@ -7,27 +7,38 @@ with its 26 SRAM macros inside. It runs at 1.5 GHz on ``clk``, and its IEEE
 1149.1 TAP runs on ``tck`` at up to 50 MHz. The chip places it as a hard
 macro, routes over it only on reserved M7 tracks and feeds it from bumps over
 its M9 grid. What the ports and registers do is in the interface
-specification, and the design behind it in the plan. The block is signed
-off by run W03 (SIGNOFF PASS), and the project overview, section Status,
-lists what is still open.
+specification, and the design behind it in the plan. Release 1.1 is signed
+off by run W04 (SIGNOFF PASS), and the project overview, sections Status and
+Releases, lists what is still open.
 
-Figures name the run that produced them (see the runs table). Run H05 is the
-final layout, of commit 3506318, and W03 the whole sign-off run on it. H05 is
-the layout of run H03 with two nets repaired for slew in the ECO stage, so
-the figures that name H03, and those of V02, the hand-off views built from
-H03, stand for it. Figures that rest on the SRAM models are estimates,
-because the kit's memories are abstract.
+Figures name the run that produced them (see the runs table). Release 1.1's
+layout is X05: the layout of release 1.0 (run H05, of commit 3506318) with the
+functional ECO of record X01, which changes the input logic of the descriptor
+head register and nothing else. Sign-off's frozen check holds the ports, pins,
+pin order, outline, clock tree and the place of every cell of H05 that the ECO
+does not remove, so the figures of runs on H05 and on H03 (H05 is H03 with two
+nets repaired for slew) stand for X05 where they concern these. Timing, drop
+and power figures are W04's, on X05. Figures that rest on the SRAM models are
+estimates, because the kit's memories are abstract.
 
 .. figure:: layout.png
    :width: 900px
 
-   The routed block of run H05, drawn by ``make picture``. Cells are coloured
+   The routed block of release 1.1 (layout X05), drawn by ``make picture``. Cells are coloured
    by unit: lanes in blue (even) and green (odd), ingress and word bus in
    purple, selector yellow, allocator orange, egress red, configuration
    registers pink, TAP and BIST control cyan, and buffers of the clock tree and
    repair grey. The 24 lane macros stand in eight columns, the two bitmap
    macros at the north end of the spine. The hatched stripes are the M9
    supply straps.
+
+.. figure:: layout_eco.png
+   :width: 450px
+
+   The part of the X05 layout that the functional ECO changed, with the same
+   colours and the ECO's 507 new cells in white: the new input logic of the
+   descriptor head register in the egress (red) at the north end of the spine
+   and along the entries, and the taps beside their drivers.
 
 Outline and pins
 ================
@@ -110,13 +121,14 @@ The M7 straps run to the die's north and south edges. Metal that the top
 level or an abutting block puts on a free track at those edges must keep the
 layer's spacing from the strap ends.
 
-No M7 shape of the H05 layout lies on a reserved track (``make picture``
-counts them), and the floorplan check tests this on every landing.
+No M7 shape of the X05 layout lies on any of the 1,251 reserved tracks
+(``make picture`` counts them), and the floorplan check tests this on every
+landing.
 
 .. figure:: layout_m7.png
    :width: 900px
 
-   M7 alone on the routed block of run H05: signal wires amber, supply straps
+   M7 alone on the routed block of release 1.1 (layout X05): signal wires amber, supply straps
    red. The three windows below, 3 x 2 um each and enlarged 25.8 times, are
    taken where M7 signal routing is densest (white frames above). In them the
    reserved tracks are drawn in blue under the wires, and every one stays
@@ -191,17 +203,17 @@ chip's budget.
    * - Static drop, VDD, full load
      - 2.4%
      - 1.39% (9.8 mV)
-     - W03, estimate
+     - W04, estimate
    * - Static drop, VSS, full load
      - 2.4%
      - 1.11% (7.8 mV)
-     - W03, estimate
+     - W04, estimate
    * - Power at full load, TT
      - \-
      - 36.2 mW, about 52 mA a rail at 0.70 V
-     - W03, estimate
+     - W04, estimate
 
-The drop was measured on the final layout (H05, whose grid is that of H03).
+The drop was measured on the final layout (X05, whose grid is that of H03).
 
 Clocks
 ======
@@ -328,7 +340,7 @@ Every ``clk`` register is on one of 16 chains from ``scan_in[i]`` to
      - H03
    * - Shift through every chain of the routed netlist
      - passed
-     - W03
+     - W04
 
 TAP
 ---
@@ -407,21 +419,23 @@ each macro:
    * - Item
      - Result
      - Run
-   * - BIST through the TAP on the routed netlist of H05
+   * - BIST through the TAP on the routed netlist of X05
      - 26 macros pass, done 2,760 ns after BIST_RUN
-     - W03 (B01 on L03)
+     - W04
    * - A stuck bit in lane 6, page buffer 1
      - exactly status bit 20 fails
-     - W03 (B02 on L03)
+     - W04
    * - A stuck bit in the bitmap of classes 2 and 3
      - exactly status bit 26 fails
-     - W03 (B03 on L03)
+     - W04
 
 Hand-off views
 ==============
 
-``make views`` builds every view from the final layout, and ``make eco`` the
-final layout itself. The timing views and parasitics are each written in a
+``make eco-views`` builds every view of release 1.1 from its final layout,
+and ``make eco-layout`` the final layout itself, into ``build/eco/views`` and
+``build/eco/flow/final``. ``make views`` and ``make eco`` build those of
+release 1.0 into ``build/views`` and ``build/flow/final``. The timing views and parasitics are each written in a
 session of their own corner, and the timing views from constraints without the
 driving cell at the ports, because the chip drives the ports with its own
 cells.
@@ -430,28 +444,28 @@ cells.
    :header-rows: 1
 
    * - View
-     - File in ``build/views``
+     - File in ``build/eco/views``
      - Make target
    * - Layout
      - ``format_selector.gds`` (unit 0.25 nm)
-     - ``make eco``, copied by ``make views``
+     - ``make eco-layout``, copied by ``make eco-views``
    * - Abstract
      - ``format_selector.lef``
-     - ``make views``
+     - ``make eco-views``
    * - Timing, ``func`` mode at SS, TT and FF
      - ``format_selector_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``make views``
+     - ``make eco-views``
    * - Netlist
      - ``format_selector.v``
-     - ``make views``
+     - ``make eco-views``
    * - Parasitics at SS, TT and FF
      - ``format_selector_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - ``make views``
+     - ``make eco-views``
    * - Constraints of each mode
      - ``format_selector_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
-     - ``make views``
+     - ``make eco-views``
    * - Pictures
-     - ``doc/layout.png``, ``doc/layout_m7.png``
+     - ``doc/layout.png``, ``doc/layout_m7.png``, ``doc/layout_eco.png``
      - ``make picture``
 
 Integration should note the following:
@@ -472,8 +486,7 @@ leaves M7 open only on the reserved tracks, and its supply pins are the M9
 straps alone. Each timing view's header gives the voltage and temperature of
 its corner (SS 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C).
 
-The GDS still has no outline, so its extent stops at x = 238.464 um, 1.728 um
-short of the abstract's width. The outline would go on layer 235/0, which has
-not been through sign-off's DRC and LVS, so the stream does not write it. The
-GDS and the abstract share their origin, and the block must be placed by the
-abstract's size, not by the GDS extent.
+The GDS holds the die's outline on layer 235/0, the platform's die-area
+layer, so its extent is the die, 240.192 x 123.120 um, the abstract's size.
+The stream stops with an error if the extent and the DEF's die area differ
+(record G01). The GDS and the abstract share their origin.

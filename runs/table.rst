@@ -241,3 +241,102 @@ something are beside this table.
      - 74,918
      - 19,508
      - ``whole_w03.rst``
+   * - G01
+     - 82cdfad
+     - GDS of the H05 layout streamed with the die outline: DRC (seeds 0 and 1, 113 of 325 windows) and LVS pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 74,918
+     - 19,508
+     - ``gds_g01.rst``
+   * - X01
+     - before d1bf541
+     - functional ECO, new cells at the mean of their pins: stopped in detailed routing
+     - \-
+     - \-
+     - \-
+     - 2,755
+     - 5,467
+     - \-
+     - \-
+     - ``eco_x01.rst``
+   * - X02
+     - before d1bf541
+     - functional ECO, new cells on the old cones' places, the release's repair: stopped
+     - -127.76
+     - -6408.43
+     - +8.74
+     - 188
+     - 0
+     - \-
+     - \-
+     - ``eco_x01.rst``
+   * - X03
+     - before d1bf541
+     - functional ECO, released cells untouchable in repair
+     - -26.53
+     - -174.60
+     - +9.17
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``eco_x01.rst``
+   * - X04
+     - before d1bf541
+     - functional ECO, matched gates reused, taps, buffers on released nets: 50 released cells moved
+     - +14.26
+     - 0
+     - +8.14
+     - \-
+     - 0
+     - 75,112
+     - \-
+     - ``eco_x01.rst``
+   * - X05
+     - d1bf541
+     - functional ECO, released cells locked through repair: the layout of release 1.1
+     - +14.26
+     - 0
+     - +8.20
+     - \-
+     - 0
+     - 75,112
+     - 19,527
+     - ``eco_x01.rst``
+   * - M02
+     - a942cb1
+     - bench run long_allocation: mutant 18 caught; six survivors undecided by the equivalence tool
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``mutants_m02.rst``
+   * - W04 (X05)
+     - 4f979f9
+     - release 1.1: whole sign-off run from a clean checkout on the ECO's configuration, with own checks and power reports: SIGNOFF PASS
+     - +21.0
+     - 0
+     - +6.9
+     - \-
+     - 0
+     - 75,112
+     - 19,527
+     - ``eco_x01.rst``, ``drc_d01.rst``
+   * - D01
+     - 4f979f9
+     - DRC of release 1.1's GDS with seeds 1 to 7 beside W04's draw
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 75,112
+     - \-
+     - ``drc_d01.rst``
