@@ -35,13 +35,18 @@ def listed(key, keys):
 
 
 def unread_inputs(config):
-    """Input ports that the sign-off configuration allows to go unread, which are no timing endpoints."""
+    """Input ports that the sign-off configuration allows to go unread, which are no timing endpoints. The
+    files that the configuration includes, paths from the project's root, are read too."""
     if config is None or not config.exists():
         return []
+    settings = tomllib.loads(config.read_text())
     names = []
-    for entry in tomllib.loads(config.read_text()).get("allow", []):
+    for entry in settings.get("allow", []):
         if entry.get("what") == "unread_input":
             names += entry.get("names", [])
+    included = settings.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        names += unread_inputs(pathlib.Path(path))
     return names
 
 
