@@ -340,3 +340,14 @@ something are beside this table.
      - 75,112
      - \-
      - ``drc_d01.rst``
+   * - R02
+     - 0a45f83
+     - release run (signoff run --release) on release 1.1's configuration, the W04 layout: SIGNOFF PASS, record 27 of 27
+     - +21.0
+     - 0
+     - +6.9
+     - \-
+     - 0
+     - 75,112
+     - 19,527
+     - ``eco_x01.rst``
