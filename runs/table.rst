@@ -351,3 +351,36 @@ something are beside this table.
      - 75,112
      - 19,527
      - ``eco_x01.rst``
+   * - Q01
+     - 0a45f83
+     - release 1.0's configuration, now with its settings in an included file, in part on the H05 layout: design, slack and record pass (goals not measured in a partial run)
+     - +19.3
+     - 0
+     - +6.4
+     - \-
+     - \-
+     - 74,918
+     - 19,508
+     - ``eco_x01.rst``
+   * - C01
+     - 0a45f83
+     - CI (.ci/run, clean clone, empty HOME): failed in the flow check, which did not read the included settings
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``eco_x01.rst``
+   * - C02
+     - 307713c
+     - CI (.ci/run, clean clone, empty HOME) after the flow check's fix: passed in 28 min
+     - +16.9
+     - 0
+     - +6.7
+     - \-
+     - 0
+     - 75,112
+     - \-
+     - ``eco_x01.rst``

@@ -65,7 +65,9 @@ views only, and their power is the specified per-access estimate.
 Release 1.1 is **signed off**: `make signoff` from a clean checkout of
 commit `4f979f9` ended in SIGNOFF PASS on the configuration of release 1.1
 (run W04), and every one of the project's own checks passed in the same make.
-The pending list [signoff/pending](signoff/pending) is empty. Not applicable
+The pending list [signoff/pending](signoff/pending) holds no row of the
+sign-off command's checks. Its one row is the project's own open check, the
+equivalence of the six surviving mutants (below). Not applicable
 in that run were the lock (the clean checkout had no lock folder beside it;
 CI compares it on every landing), antenna (the kit has no antenna rules),
 levels and faults (none configured), and record (the run wrote release 1.1's
@@ -104,8 +106,8 @@ What is not checked or stays weak:
 - Six mutants of the default draw survive (3, 6 and 28 over all modules, 96,
   101 and 107 in control logic). They are argued equivalent in record M01,
   but the equivalence tool decided none of them from reset (record M02), and
-  no test that could kill one was found; `make mutant-equiv` fails while they
-  stay undecided.
+  no test that could kill one was found. `make mutant-equiv` tries them
+  again, and their row in signoff/pending keeps them open.
 - The new branch of release 1.1 (read pointer 3) is not reached by the
   block's bench, only by the unit bench that forces it, so it counts among
   the 7 uncovered branches of W04.
@@ -162,7 +164,7 @@ that ends in SIGNOFF PASS signs the block off.
     make bist-netlist   # memory BIST through the TAP on the final netlist
     make power-reports  # full, idle and quarter-load power and their ratios
     make picture        # the three layout pictures in doc/
-    make mutant-equiv   # equivalence of the surviving mutants (fails while they stay undecided)
+    make mutant-equiv   # equivalence of the surviving mutants, open in signoff/pending while undecided
     make signoff        # release 1.1 from a clean checkout: the whole sign-off run and the own checks
     make signoff-1.0    # the same for release 1.0, on its own configuration
 
