@@ -46,7 +46,7 @@ vectors-check:
 unit:
 	tools/unit_benches.sh $(BUILD)
 
-function: eco-rtl
+function: $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/function
 
 # The placement that the early run judges is the flow's, before the ECO, so release 1.0's configuration

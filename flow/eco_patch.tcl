@@ -7,25 +7,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 extract_for_timing patch_start
 report_stage patch_start
 
-# LOCKED CELLS
-# Only the patch's cells and the repair's new cells may move. Every other placed cell is locked around each
-# legalization.
-proc placed_cells {} {
-    set cells {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend cells $inst
-        }
-    }
-    return $cells
-}
-
 proc lock_cells {cells status} {
     foreach inst $cells {
         $inst setPlacementStatus $status
     }
 }
-set start_count [llength [$block getInsts]]
 
 # PATCH
 remove_fillers
@@ -78,9 +64,13 @@ foreach name [lsort -unique $eco_touched_nets] {
 puts "eco: patch added $added cells, removed [llength $eco_removed] cells and $removed_nets nets, rewired $rewired_nets nets"
 
 # PLACEMENT OF THE PATCH
+# Only the patch's cells may move. Every other placed cell is locked around legalization.
 set patch_cells {}
 set start_cells {}
-foreach inst [placed_cells] {
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
     if {[string match *.eco_cell_* [$inst getName]]} {
         lappend patch_cells $inst
         set planned([$inst getName]) [$inst getLocation]

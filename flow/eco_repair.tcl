@@ -21,11 +21,8 @@ if {[file exists $eco_hooks]} {
 # are locked for the whole stage: the buffering of released nets shifted 49 of them by a site or two to make
 # room, and slew repair one, when they were locked only around legalization.
 set released {}
-set patch_cells {}
 foreach inst [$block getInsts] {
-    if {[string match *.eco_cell_* [$inst getName]]} {
-        lappend patch_cells $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match *.eco_cell_* [$inst getName]]} {
         lappend released $inst
     }
 }

@@ -2,10 +2,11 @@
 """Functional ECO patch: the new fan-in cones of the changed registers, for the routed database.
 
 Reads the routed DEF of the released layout and the netlist synthesized from the patched RTL. For each
-changed register, the fan-in cone of its D pin in the new netlist is copied (new cell and net names),
-its inputs are tied to the nets that drive the same registers, ports and macro pins in the layout, and
-the old cone's cells that then drive nothing are removed. The result is a layout script of database
-edits, a report, and the list of removed cells for the frozen check.
+changed register, the fan-in cone of its D pin in the new netlist is copied (new cell and net names) back
+to registers, ports, macro pins and gates that the released netlist also has, and tied to the layout's
+nets of these, through a tap buffer where the new loads lie far off. The old cone's cells that then drive
+nothing are removed. The result is a layout script of database edits, a report, and the list of removed
+cells for the frozen check.
 """
 
 import argparse
@@ -136,11 +137,9 @@ def read_def(path):
 
 
 class Layout:
-    def __init__(self, units, components, nets, directions, port_directions):
+    def __init__(self, components, nets, directions, port_directions):
         self.port_directions = port_directions
-        self.units = units
         self.components = components
-        self.nets = nets
         self.directions = directions
         self.net_of = {}
         self.driver = {}
@@ -227,7 +226,7 @@ def new_cone(register, instances, drivers, bit_ports, matched):
             seen.add(instance)
             cells.append(instance)
         for input_pin, input_net in instances[instance][1].items():
-            if input_pin not in output_pins(master):
+            if input_pin not in OUTPUT_PINS[master]:
                 stack.append(input_net)
     return cells, boundary
 
@@ -247,7 +246,6 @@ def match_released_logic(instances, released, bit_ports):
 
     new_outputs = output_nets(instances)
     released_outputs = output_nets(released)
-    released_driver = {net: key for key, net in released_outputs.items()}
     net_map = {}
     for port in bit_ports:
         net_map[port] = port
@@ -299,10 +297,6 @@ def match_released_logic(instances, released, bit_ports):
 
 
 OUTPUT_PINS = {}
-
-
-def output_pins(master):
-    return OUTPUT_PINS[master]
 
 
 def old_cone_removal(layout, registers, live_nets):
@@ -428,7 +422,7 @@ def main():
                 drivers[net] = (name, pin)
 
     units, components, nets = read_def(args.layout_def)
-    layout = Layout(units, components, nets, directions, read_port_directions(args.layout_def))
+    layout = Layout(components, nets, directions, read_port_directions(args.layout_def))
 
     # Matched gates that the layout has kept, with a net on the pin
     _, released = read_netlist(args.released)

@@ -154,25 +154,39 @@ class Picture:
         return height
 
 
-def draw_block(args, sizes, wires, die):
-    picture = Picture(wires.dbu)
+def draw_cells(picture, args, sizes, wires, highlight=None):
+    """Every placed cell, coloured by unit; cells whose names match highlight go on a layer of their own.
+    Gives the region and the count of the highlighted cells."""
     physical = picture.layer("physical", PHYSICAL_COLOUR)
     buffers = picture.layer("buffers", BUFFER_COLOUR)
     units = [(re.compile(pattern), picture.layer(name, colour)) for name, pattern, colour in UNITS]
     macros = {name: picture.layer(name, colour, 0x000000) for name, colour in MACRO_COLOURS.items()}
+    marked = picture.layer("patch", ECO_COLOUR, 0x000000) if highlight else None
     scale = round(1 / wires.dbu)
+    region = db.Region()
+    count = 0
     for name, master, x, y, orientation in def_components(args.def_file):
         width, height = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(x, y, x + round(width * scale), y + round(height * scale))
-        if master in macros:
+        if highlight and highlight.search(name):
+            index = marked
+            region.insert(box)
+            count += 1
+        elif master in macros:
             index = macros[master]
         elif PHYSICAL.match(master) or name.startswith("PHY_EDGE"):
             index = physical
         else:
             index = next((layer for pattern, layer in units if pattern.match(name)), buffers)
         picture.top.shapes(index).insert(box)
+    return region, count
+
+
+def draw_block(args, sizes, wires, die):
+    picture = Picture(wires.dbu)
+    draw_cells(picture, args, sizes, wires)
 
     # The M9 straps of the grid as a light tint, so that the cells show through.
     picture.top.shapes(picture.layer("M9", 0xd8d8d8, pattern=9)).insert(layer_region(wires, "M9.SUPPLY"))
@@ -184,32 +198,10 @@ def draw_block(args, sizes, wires, die):
 def draw_eco(args, sizes, wires):
     """The part of the block that the functional ECO changed, its new cells in white over the others."""
     picture = Picture(wires.dbu)
-    physical = picture.layer("physical", PHYSICAL_COLOUR)
-    buffers = picture.layer("buffers", BUFFER_COLOUR)
-    units = [(re.compile(pattern), picture.layer(name, colour)) for name, pattern, colour in UNITS]
-    macros = {name: picture.layer(name, colour, 0x000000) for name, colour in MACRO_COLOURS.items()}
-    patch = picture.layer("patch", ECO_COLOUR, 0x000000)
-    scale = round(1 / wires.dbu)
-    patched = db.Region()
-    count = 0
-    for name, master, x, y, orientation in def_components(args.def_file):
-        width, height = sizes[master]
-        if orientation in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        box = db.Box(x, y, x + round(width * scale), y + round(height * scale))
-        if ECO_CELL.search(name):
-            index = patch
-            patched.insert(box)
-            count += 1
-        elif master in macros:
-            index = macros[master]
-        elif PHYSICAL.match(master) or name.startswith("PHY_EDGE"):
-            index = physical
-        else:
-            index = next((layer for pattern, layer in units if pattern.match(name)), buffers)
-        picture.top.shapes(index).insert(box)
+    patched, count = draw_cells(picture, args, sizes, wires, highlight=ECO_CELL)
     if count == 0:
         raise ValueError("no cell of the functional ECO in the DEF")
+    scale = round(1 / wires.dbu)
     box = patched.bbox().enlarged(5 * scale, 5 * scale)
     height = picture.save(args.eco, box, args.width)
     print(f"layout_image: {args.eco}, {count} ECO cells in ({box.left * wires.dbu:.1f}, {box.bottom * wires.dbu:.1f})"
