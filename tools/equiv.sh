@@ -16,16 +16,7 @@ mkdir -p "$out/in"
 lib_dir=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/lib/NLDM
 
 # LIBRARIES
-libs=()
-for vt in LVT RVT SLVT; do
-  for group in AO INVBUF OA SEQ SIMPLE; do
-    libs+=("$(ls $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib* | head -1)")
-  done
-done
-macros="fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64"
-for macro in $macros; do
-  libs+=("$lib_dir/$macro.lib")
-done
+source tools/equiv_libraries.sh
 
 # REFERENCE
 # DESIGN_JSON names the description whose RTL files are the reference (design.json by default).

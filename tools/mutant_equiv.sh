@@ -18,16 +18,7 @@ lib_dir=$PLATFORM_DIR/lib/NLDM
 mkdir -p "$out"
 
 # LIBRARIES
-libs=()
-for vt in LVT RVT SLVT; do
-  for group in AO INVBUF OA SEQ SIMPLE; do
-    libs+=("$(ls $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib* | head -1)")
-  done
-done
-macros="fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64"
-for macro in $macros; do
-  libs+=("$lib_dir/$macro.lib")
-done
+source tools/equiv_libraries.sh
 lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
