@@ -384,3 +384,14 @@ something are beside this table.
      - 75,112
      - \-
      - ``eco_x01.rst``
+   * - C03
+     - ea91b01
+     - CI (.ci/run, clean clone, empty HOME) after the review mends: passed in 23 min
+     - +16.9
+     - 0
+     - +6.7
+     - \-
+     - 0
+     - 75,112
+     - \-
+     - ``eco_x01.rst``
