@@ -44,7 +44,13 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff $sdc
+# SYNTH_SDC_DIRS names further folders that the constraints may source, such as the released files that a
+# grade's constraints reuse.
+set sdc_dirs [list -read_dir /opt/signoff]
+if {[info exists env(SYNTH_SDC_DIRS)]} {
+    foreach dir $env(SYNTH_SDC_DIRS) { lappend sdc_dirs -read_dir $dir }
+}
+read_sdc {*}$sdc_dirs $sdc
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
