@@ -13,7 +13,7 @@ VIEWS_DIR := $(BUILD)/views
 TOP := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) top)
 RTL_FILES := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) files)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+CONSTRAINTS ?= $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/config.mk tools/layout_hooks.tcl $(CONSTRAINTS)
 TIMED = /usr/bin/time -f "$(1): %e s wall, %M kB peak" -o $(LOG_DIR)/$(1).time
 # A layout stage: run its script, keep its log, show its run time and slack.
@@ -145,11 +145,14 @@ $(VIEWS_DIR)/views.done: $(VIEWS_DIR)/views.stamp $(FINAL_DIR)/$(TOP).gds
 # CONTINUOUS INTEGRATION
 # The flow at full size through detailed routing, then the checks of its own reports.
 ci-flow: route check-flow
+# The configuration names the unread inputs, and its name keys the pending rows.
+FLOW_CONFIG ?= signoff/$(TOP).toml
+FLOW_CONFIG_NAME ?= $(TOP)
 check-flow: $(FLOW_DIR)/route.odb
-	$(PYTHON) scripts/check_flow.py $(FLOW_DIR) --pending signoff/pending --top $(TOP) --config signoff/$(TOP).toml
+	$(PYTHON) scripts/check_flow.py $(FLOW_DIR) --pending signoff/pending --top $(FLOW_CONFIG_NAME) --config $(FLOW_CONFIG)
 
 check-flow-selftest: $(FLOW_DIR)/route.odb
-	$(PYTHON) scripts/check_flow.py $(FLOW_DIR) --pending signoff/pending --top $(TOP) --config signoff/$(TOP).toml \
+	$(PYTHON) scripts/check_flow.py $(FLOW_DIR) --pending signoff/pending --top $(FLOW_CONFIG_NAME) --config $(FLOW_CONFIG) \
 	    --self-test
 
 # CHECKS
@@ -160,8 +163,9 @@ check-selftest: $(FLOW_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/place.def --platform $(PLATFORM_DIR) --self-test
 
 # Power and IR views of the macros, with the specified power estimates.
+MACRO_LIB_FLAGS ?=
 macro-libs:
-	$(PYTHON) scripts/macro_power_lib.py $(PLATFORM_DIR)/lib/NLDM $(FLOW_DIR)/lib
+	$(PYTHON) scripts/macro_power_lib.py $(PLATFORM_DIR)/lib/NLDM $(FLOW_DIR)/lib $(MACRO_LIB_FLAGS)
 
 # SIGN-OFF
 signoff-early: $(FLOW_DIR)/place.odb
@@ -177,4 +181,5 @@ image: $(FLOW_DIR)/place.odb
 	    --picture $(FLOW_DIR)/place.png --m7 $(FLOW_DIR)/place_m7.png > $(LOG_DIR)/image.log 2>&1
 
 include eco.mk
+include grade.mk
 include verify.mk

@@ -104,9 +104,10 @@ power-ratios:
 	    --idle $(SIGNOFF_DIR)/power_idle/report.json --quarter $(SIGNOFF_DIR)/power_quarter/report.json \
 	    --out $(SIGNOFF_DIR)/power_ratios.txt
 
+MACRO_POWER_FLAGS ?=
 macro-power:
 	$(PYTHON) scripts/macro_power.py $(FULL_POWER_DIR)/power/instances.tsv \
-	    --activity $(FULL_POWER_DIR)/activity/activity.tcl
+	    --activity $(FULL_POWER_DIR)/activity/activity.tcl $(MACRO_POWER_FLAGS)
 
 # Equivalence from reset of the mutants that survive the sign-off draw, beside a caught mutant that must
 # differ. The six survivors stay undecided (record M02): that is open work only while signoff/pending lists

@@ -10,12 +10,8 @@ import csv
 import re
 import sys
 
-# Full access and enables-low power in mW, from the specification.
-ESTIMATES = {
-    "fakeregfile_128x64": (2.0, 0.05),
-    "fakeregfile_64x64": (1.6, 0.05),
-    "fakeram_256x64": (2.4, 0.05),
-}
+from macro_power_lib import FULL_W, IDLE_W
+
 COUNTS = {"fakeregfile_128x64": 16, "fakeregfile_64x64": 8, "fakeram_256x64": 2}
 ENABLES = {
     "fakeregfile_128x64": ("ren_in", "wen_in"),
@@ -30,7 +26,7 @@ RATE_FLOOR_MW = 0.001
 
 
 def read_instances(path):
-    macros = {name: {} for name in ESTIMATES}
+    macros = {name: {} for name in COUNTS}
     with open(path) as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
             if row["cell"] in macros:
@@ -54,9 +50,14 @@ def read_duties(path, instances):
     return duties
 
 
-def judge(macros, duties=None):
+def estimates(period_ns):
+    """Full-access and enables-low power of each macro in mW at the period."""
+    return {name: (round(full * 1e3, 6), round(IDLE_W * 1e3, 6)) for name, full in FULL_W[period_ns].items()}
+
+
+def judge(macros, estimated, duties=None):
     failed = False
-    for name, (full, idle) in ESTIMATES.items():
+    for name, (full, idle) in estimated.items():
         instances = macros[name]
         if len(instances) != COUNTS[name]:
             print(f"macro_power: {len(instances)} instances of {name}, {COUNTS[name]} expected")
@@ -105,8 +106,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("instances", help="power/instances.tsv of a sign-off power run")
     parser.add_argument("--activity", help="activity/activity.tcl of the same run")
+    parser.add_argument("--period-ns", choices=sorted(FULL_W), default="0.666",
+                        help="core period whose full-access estimates apply (default: 1500 MHz)")
     parser.add_argument("--self-test", action="store_true", help="also show that a bad macro figure fails")
     args = parser.parse_args()
+    estimated = estimates(args.period_ns)
     try:
         macros = read_instances(args.instances)
         kinds = {instance: name for name, instances in macros.items() for instance in instances}
@@ -114,14 +118,15 @@ def main():
     except (OSError, KeyError, ValueError) as error:
         print(f"macro_power: cannot read the run: {error}")
         return 1
-    failed = judge(macros, duties)
+    failed = judge(macros, estimated, duties)
 
     if args.self_test:
+        full, idle = estimated["fakeregfile_64x64"]
         hash_table = next(iter(macros["fakeregfile_64x64"].values()))
-        hash_table["internal"] = 1.65
-        over = judge(macros, duties)
-        hash_table["internal"] = 1.55 * 0.5
-        slow = duties is None or judge(macros, duties)
+        hash_table["internal"] = full + idle
+        over = judge(macros, estimated, duties)
+        hash_table["internal"] = (full - idle) * 0.5
+        slow = duties is None or judge(macros, estimated, duties)
         if not over or not slow:
             print("macro_power: self-test: a hash table over its estimate or off its access rate passes")
             return 1

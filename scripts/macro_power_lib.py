@@ -5,7 +5,6 @@ import pathlib
 import re
 import sys
 
-PERIOD_S = 0.666e-9
 IDLE_W = 0.05e-3
 
 # Full-access power less the idle share is charged as energy on each rising edge of a port's clock pin, with
@@ -14,19 +13,30 @@ IDLE_W = 0.05e-3
 # power analysis takes the two as independent, and power would follow the square of the access rate.
 # The energy is taken at the signed-off period, so a macro accessed in every cycle draws exactly its estimate.
 # The idle share is the leakage.
+# At the 1500 MHz period (default):
 # 128x64: (2.0 - 0.05) mW x 0.666 ns / 2 ports = 0.6494 pJ per clock edge.
 # 64x64:  (1.6 - 0.05) mW x 0.666 ns / 2 ports = 0.5162 pJ per clock edge.
 # 256x64: (2.4 - 0.05) mW x 0.666 ns / 1 port  = 1.5651 pJ per clock edge.
-MACROS = {
-    "fakeregfile_128x64": {"full_w": 2.0e-3, "clocks": ("rclk", "wclk")},
-    "fakeregfile_64x64": {"full_w": 1.6e-3, "clocks": ("rclk", "wclk")},
-    "fakeram_256x64": {"full_w": 2.4e-3, "clocks": ("clk",)},
+# At the 1650 MHz grade's period an access keeps its energy, so the full-access estimates are the
+# specification's 2.2, 1.76 and 2.64 mW:
+# 128x64: (2.2 - 0.05) mW x 0.606 ns / 2 ports = 0.6515 pJ per clock edge.
+# 64x64:  (1.76 - 0.05) mW x 0.606 ns / 2 ports = 0.5181 pJ per clock edge.
+# 256x64: (2.64 - 0.05) mW x 0.606 ns / 1 port  = 1.5695 pJ per clock edge.
+CLOCKS = {
+    "fakeregfile_128x64": ("rclk", "wclk"),
+    "fakeregfile_64x64": ("rclk", "wclk"),
+    "fakeram_256x64": ("clk",),
+}
+# Full-access power in W at each period that the specification gives figures for, the period in ns.
+FULL_W = {
+    "0.666": {"fakeregfile_128x64": 2.0e-3, "fakeregfile_64x64": 1.6e-3, "fakeram_256x64": 2.4e-3},
+    "0.606": {"fakeregfile_128x64": 2.2e-3, "fakeregfile_64x64": 1.76e-3, "fakeram_256x64": 2.64e-3},
 }
 
 
-def energy_pj(macro):
-    spec = MACROS[macro]
-    return (spec["full_w"] - IDLE_W) * PERIOD_S / len(spec["clocks"]) * 1e12
+def energy_pj(macro, period_ns="0.666"):
+    full_w = FULL_W[period_ns][macro]
+    return (full_w - IDLE_W) * float(period_ns) * 1e-9 / len(CLOCKS[macro]) * 1e12
 
 
 def pin_groups(text):
@@ -51,13 +61,13 @@ def set_power_values(group, rise, fall):
     return group
 
 
-def convert(macro, text):
+def convert(macro, text, period_ns="0.666"):
     units = re.search(r'leakage_power_unit\s*:\s*"1uW"', text)
     energy_unit = re.search(r"capacitive_load_unit\s*\(1,pf\)", text) and re.search(r'voltage_unit\s*:\s*"1V"', text)
     if not units or not energy_unit:
         raise ValueError(f"{macro}: expected leakage in uW and energy in pJ (V x pF)")
-    clocks = MACROS[macro]["clocks"]
-    energy = f"{energy_pj(macro):.4f}"
+    clocks = CLOCKS[macro]
+    energy = f"{energy_pj(macro, period_ns):.4f}"
     charged = []
     pieces = []
     last = 0
@@ -90,12 +100,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kit_lib_dir", type=pathlib.Path)
     parser.add_argument("out_dir", type=pathlib.Path)
+    parser.add_argument("--period-ns", choices=sorted(FULL_W), default="0.666",
+                        help="core period whose full-access figures the views take (default: 1500 MHz)")
     args = parser.parse_args()
     args.out_dir.mkdir(parents=True, exist_ok=True)
-    for macro in MACROS:
+    for macro in CLOCKS:
         text = (args.kit_lib_dir / f"{macro}.lib").read_text()
-        (args.out_dir / f"{macro}.lib").write_text(convert(macro, text))
-        print(f"{macro}: {energy_pj(macro):.4f} pJ per rising clock edge, {IDLE_W * 1e3:.2f} mW leakage")
+        (args.out_dir / f"{macro}.lib").write_text(convert(macro, text, args.period_ns))
+        print(f"{macro}: {energy_pj(macro, args.period_ns):.4f} pJ per rising clock edge, "
+              f"{IDLE_W * 1e3:.2f} mW leakage")
     return 0
 
 

@@ -1,0 +1,68 @@
+# THE 1650 MHZ GRADE
+# Release 2.0 is release 1.1's function laid out anew with the core clock at 606 ps. Its RTL is a copy of the
+# frozen RTL with release 1.1's patch and then the grade's own patches, if any, applied in name order. The
+# grade runs the released flow's own rules in a make of its own, with the grade's build folder, description
+# and constraints, so the released flows and their folders are untouched.
+GRADE_DIR := $(BUILD)/grade
+GRADE_PERIOD_NS := 0.606
+GRADE_SDC := constraints/grade_1650/func.sdc
+GRADE_CONFIG := signoff/format_selector_1650.toml
+GRADE_CONFIG_NAME := format_selector_1650
+GRADE_PATCHES := $(sort $(wildcard eco/grade_1650/*.patch))
+GRADE_RTL_DIR := $(GRADE_DIR)/rtl
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+GRADE_FLOW_DIR := $(GRADE_DIR)/flow
+GRADE_FINAL_DIR := $(GRADE_FLOW_DIR)/final
+GRADE_VIEWS_DIR := $(GRADE_DIR)/views
+GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
+GRADE_SETTINGS ?=
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) DESIGN_JSON=$(GRADE_DESIGN) \
+    SYNTH_SDC=$(GRADE_SDC) FLOW_SDC=$(GRADE_SDC) SYNTH_SDC_DIRS=$(abspath constraints) \
+    CONSTRAINTS="$(wildcard constraints/*.sdc) $(wildcard constraints/grade_1650/*.sdc)" \
+    FLOW_ECO_HOLD_PINS=flow/grade_1650/eco_hold_pins.txt \
+    FLOW_CONFIG=$(GRADE_CONFIG) FLOW_CONFIG_NAME=$(GRADE_CONFIG_NAME) \
+    MACRO_LIB_FLAGS="--period-ns $(GRADE_PERIOD_NS)" $(GRADE_SETTINGS)
+
+.PHONY: grade-rtl grade-synth grade-place grade-cts grade-route grade-layout grade-views grade-check-flow \
+    grade-check grade-macro-libs grade-early grade-picture
+
+# PATCHED RTL
+grade-rtl: $(GRADE_DESIGN)
+$(GRADE_DIR)/rtl.stamp: FORCE
+	@$(PYTHON) scripts/content_stamp.py $@ period=$(GRADE_PERIOD_NS) sdc=$(GRADE_SDC) -- \
+	    $(DESIGN_JSON) $(RTL_FILES) $(ECO_PATCH) $(GRADE_PATCHES) scripts/design_files.py
+$(GRADE_DESIGN): $(GRADE_DIR)/rtl.stamp
+	rm -rf $(GRADE_RTL_DIR)
+	cp -r rtl $(GRADE_RTL_DIR)
+	for patch in $(ECO_PATCH) $(GRADE_PATCHES); do \
+	    patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(GRADE_DIR) < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/design_files.py $(DESIGN_JSON) grade $(GRADE_DIR) $(GRADE_PERIOD_NS) $(GRADE_SDC) > $@
+
+# FLOW
+# Synthesis at the grade's period, the released floorplan script (same outline, pins and macro plan),
+# placement, clock tree, routing and the ECO stage.
+grade-synth: $(GRADE_DESIGN)
+	$(GRADE_MAKE) synth
+grade-place: $(GRADE_DESIGN)
+	$(GRADE_MAKE) place
+grade-cts: $(GRADE_DESIGN)
+	$(GRADE_MAKE) cts
+grade-route: $(GRADE_DESIGN)
+	$(GRADE_MAKE) route
+grade-layout: $(GRADE_DESIGN)
+	$(GRADE_MAKE) eco
+grade-views: $(GRADE_DESIGN)
+	$(GRADE_MAKE) views
+grade-check-flow: $(GRADE_DESIGN)
+	$(GRADE_MAKE) check-flow
+grade-check: $(GRADE_DESIGN)
+	$(GRADE_MAKE) check
+grade-macro-libs: $(GRADE_DESIGN)
+	$(GRADE_MAKE) macro-libs
+grade-picture: $(GRADE_DESIGN)
+	$(GRADE_MAKE) image
+
+# The grade's constraints and taps on its placement.
+grade-early: grade-place grade-macro-libs
+	signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW_DIR)/place.def --out $(BUILD)/signoff-early-grade
