@@ -29,8 +29,20 @@ export FLOW_CELL_GROWTH
 export FLOW_CORE_SIZE
 export FLOW_VIEWS := $(abspath $(VIEWS_DIR))
 export FLOW_ECO_HOLD_PINS := $(abspath $(FLOW_ECO_HOLD_PINS))
+# Clock gates split into clones of at most FLOW_GATE_CLONE_SINKS registers each before the tree is built, by
+# instance name pattern; none in the released flows.
+FLOW_GATE_CLONES ?=
+FLOW_GATE_CLONE_SINKS ?= 32
+FLOW_GATE_CLONE_CELL ?=
+export FLOW_GATE_CLONES
+export FLOW_GATE_CLONE_SINKS
+export FLOW_GATE_CLONE_CELL
+# Setup slack that the ECO stage aims for on the routed wires; empty, no setup repair there, in the released
+# flows.
+FLOW_ECO_SETUP_MARGIN ?=
+export FLOW_ECO_SETUP_MARGIN
 
-.PHONY: all synth floorplan place cts route gds gds-selftest eco views ci-flow check check-flow check-flow-selftest check-selftest macro-libs \
+.PHONY: all synth floorplan place cts route gds gds-selftest eco views ci-flow check check-flow check-flow-selftest check-selftest check-released macro-libs \
     signoff-early image clean FORCE
 all: place check
 
@@ -45,11 +57,13 @@ $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/floorplan.odb FORCE
 	@$(PYTHON) scripts/content_stamp.py $@ -- \
 	    $(FLOW_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb FORCE
-	@$(PYTHON) scripts/content_stamp.py $@ -- $(FLOW_DIR)/place.odb $(FLOW_COMMON) flow/cts.tcl
+	@$(PYTHON) scripts/content_stamp.py $@ $(if $(FLOW_GATE_CLONES),clones="$(FLOW_GATE_CLONES)" sinks=$(FLOW_GATE_CLONE_SINKS) cell=$(FLOW_GATE_CLONE_CELL)) \
+	    -- $(FLOW_DIR)/place.odb $(FLOW_COMMON) flow/cts.tcl $(if $(FLOW_GATE_CLONES),flow/clone_gates.tcl)
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/cts.odb FORCE
 	@$(PYTHON) scripts/content_stamp.py $@ -- $(FLOW_DIR)/cts.odb $(FLOW_COMMON) flow/route.tcl
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb FORCE
-	@$(PYTHON) scripts/content_stamp.py $@ -- $(FLOW_DIR)/route.odb $(FLOW_COMMON) flow/eco.tcl \
+	@$(PYTHON) scripts/content_stamp.py $@ $(if $(FLOW_ECO_SETUP_MARGIN),setup_margin=$(FLOW_ECO_SETUP_MARGIN)) \
+	    -- $(FLOW_DIR)/route.odb $(FLOW_COMMON) flow/eco.tcl \
 	    $(FLOW_ECO_HOLD_PINS)
 $(VIEWS_DIR)/views.stamp: $(FLOW_DIR)/eco.odb FORCE
 	@$(PYTHON) scripts/content_stamp.py $@ -- $(FLOW_DIR)/eco.odb $(FLOW_COMMON) flow/views.tcl \
@@ -158,6 +172,11 @@ check-flow-selftest: $(FLOW_DIR)/route.odb
 # CHECKS
 check: $(FLOW_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/place.def --platform $(PLATFORM_DIR)
+
+# The released RTL, patch, constraints and layout scripts against the manifest written at release 2.0.
+check-released:
+	$(PYTHON) scripts/check_released.py
+	$(PYTHON) scripts/check_released.py --self-test
 
 check-selftest: $(FLOW_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/place.def --platform $(PLATFORM_DIR) --self-test

@@ -21,9 +21,19 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) DESIGN_JSON=$(GRADE
     CONSTRAINTS="$(wildcard constraints/*.sdc) $(wildcard constraints/grade_1650/*.sdc)" \
     FLOW_ECO_HOLD_PINS=flow/grade_1650/eco_hold_pins.txt \
     FLOW_CONFIG=$(GRADE_CONFIG) FLOW_CONFIG_NAME=$(GRADE_CONFIG_NAME) \
-    MACRO_LIB_FLAGS="--period-ns $(GRADE_PERIOD_NS)" $(GRADE_SETTINGS)
+    MACRO_LIB_FLAGS="--period-ns $(GRADE_PERIOD_NS)" \
+    FLOW_GATE_CLONES="$(GRADE_GATE_CLONES)" FLOW_GATE_CLONE_SINKS=$(GRADE_GATE_CLONE_SINKS) \
+    FLOW_GATE_CLONE_CELL=$(GRADE_GATE_CLONE_CELL) $(GRADE_SETTINGS)
 
-.PHONY: grade-rtl grade-synth grade-place grade-cts grade-route grade-layout grade-views grade-check-flow \
+# CLOCK GATE CLONES
+# The egress gates' and the ingress order entries' enables come from desc_ready and the ingress handshake
+# late in the cycle, and each gate clocks 90 to 128 registers, so its own clock pin sat some 180 ps ahead of
+# the registers' mean (trial G01). Split into gates of up to 32 registers, they sit lower in the tree.
+GRADE_GATE_CLONES := u_egress.*u_icg u_ingress.gen_order_entry*u_icg
+GRADE_GATE_CLONE_SINKS := 32
+GRADE_GATE_CLONE_CELL := ICGx4_ASAP7_75t_SL
+
+.PHONY: grade-gap grade-rtl grade-synth grade-place grade-cts grade-route grade-layout grade-views grade-check-flow \
     grade-check grade-macro-libs grade-early grade-picture
 
 # PATCHED RTL
@@ -66,3 +76,19 @@ grade-picture: $(GRADE_DESIGN)
 # The grade's constraints and taps on its placement.
 grade-early: grade-place grade-macro-libs
 	signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW_DIR)/place.def --out $(BUILD)/signoff-early-grade
+
+# TIMING GAP
+# Failing endpoints at the slow corner in func and bist, by unit and by path class, with the worst paths and
+# the hash-table read paths. GAP_LAYOUT names the routed database and its parasitics without their extension:
+# release 1.1's final layout by default, the baseline that decided how the grade is closed.
+GAP_LAYOUT ?= $(ECO_FLOW_DIR)/eco
+GAP_DIR ?= $(GRADE_DIR)/gap/baseline
+grade-gap:
+	@mkdir -p $(GAP_DIR)
+	for mode in func bist; do \
+	    FLOW_BUILD=$(abspath $(GAP_DIR)) FLOW_GAP_ODB=$(abspath $(GAP_LAYOUT)).odb FLOW_GAP_SPEF=$(abspath $(GAP_LAYOUT)).spef \
+	    FLOW_GAP_SDC=$(abspath constraints/grade_1650)/$$mode.sdc FLOW_GAP_MODE=$$mode \
+	    FLOW_GAP_REPORT=$(abspath $(GAP_DIR))/$$mode.rpt $(PNR_CMD) flow/timing_gap.tcl > $(GAP_DIR)/$$mode.log 2>&1 \
+	        || { tail -20 $(GAP_DIR)/$$mode.log; exit 1; }; \
+	    cat $(GAP_DIR)/$$mode.rpt; \
+	done

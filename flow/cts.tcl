@@ -9,6 +9,12 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# CLOCK GATE CLONES
+# Only where the flow's settings name gates to split (none in the released flows).
+if {[info exists ::env(FLOW_GATE_CLONES)] && $::env(FLOW_GATE_CLONES) ne ""} {
+    source [file dirname [info script]]/clone_gates.tcl
+}
+
 # MACRO CLOCK PINS
 # Every macro clock pin is driven by a clock gate of its own, which the tree builder balances as a leaf of the
 # register tree. So the macros stay connected: they come out within the registers' spread of arrivals, where

@@ -44,6 +44,14 @@ foreach pin $hold_pins {
 # 5 ps at sign-off.
 repair_timing -hold -hold_margin 8
 
+# SETUP ON EXTRACTED WIRES
+# Only where the flow's settings ask for it (none in the released flows): setup is repaired on the routed
+# wires with FLOW_ECO_SETUP_MARGIN in hand, keeping the hold buffers, and hold is repaired once more.
+if {[info exists ::env(FLOW_ECO_SETUP_MARGIN)] && $::env(FLOW_ECO_SETUP_MARGIN) ne ""} {
+    repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -skip_buffer_removal
+    repair_timing -hold -hold_margin 8
+}
+
 # SLEWS
 # The test controls' nets carry no slew under case analysis, so slews are repaired with it lifted.
 repair_slews -slew_margin 10
