@@ -1,8 +1,10 @@
 # VERIFICATION
 # Reference model, unit benches, the sign-off command and the project's own
 # checks of what sign-off does not measure.
-# The checks judge release 1.1, the functional ECO on release 1.0's layout, unless RELEASE=1.0 is given.
-RELEASE ?= 1.1
+# The checks judge release 2.0, the 1650 MHz grade, unless RELEASE=1.1 (the functional ECO on release 1.0's
+# layout) or RELEASE=1.0 is given.
+RELEASE ?= 2.0
+RELEASE_MACRO_LIBS := macro-libs
 ifeq ($(RELEASE),1.0)
 SIGNOFF_CONFIG := signoff/format_selector.toml
 SIGNOFF_DIR := $(BUILD)/signoff-1.0
@@ -14,10 +16,10 @@ RELEASE_LAYOUT := eco
 RELEASE_VIEWS := views
 FINAL_NETLIST := $(VIEWS_DIR)/$(TOP).v
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
-else
+else ifeq ($(RELEASE),1.1)
 SIGNOFF_CONFIG := signoff/format_selector_eco.toml
-SIGNOFF_DIR := $(BUILD)/signoff
-CHECK_DIR := $(BUILD)/checks
+SIGNOFF_DIR := $(BUILD)/signoff-1.1
+CHECK_DIR := $(BUILD)/checks-1.1
 RELEASE_DESIGN := $(ECO_DESIGN)
 RELEASE_STRICT_X := 1
 RELEASE_STAGES := $(ECO_SYNTH_DIR)/stages
@@ -25,13 +27,26 @@ RELEASE_LAYOUT := eco-layout
 RELEASE_VIEWS := eco-views
 FINAL_NETLIST := $(ECO_VIEWS_DIR)/$(TOP).v
 FINAL_DEF := $(ECO_FINAL_DIR)/$(TOP).def
+else
+SIGNOFF_CONFIG := $(GRADE_CONFIG)
+SIGNOFF_DIR := $(BUILD)/signoff
+CHECK_DIR := $(BUILD)/checks
+RELEASE_DESIGN := $(GRADE_DESIGN)
+RELEASE_STRICT_X := 1
+RELEASE_STAGES := $(GRADE_SYNTH_DIR)/stages
+RELEASE_LAYOUT := grade-layout
+RELEASE_VIEWS := grade-views
+RELEASE_MACRO_LIBS := grade-macro-libs
+MACRO_POWER_FLAGS := --period-ns $(GRADE_PERIOD_NS)
+FINAL_NETLIST := $(GRADE_VIEWS_DIR)/$(TOP).v
+FINAL_DEF := $(GRADE_FINAL_DIR)/$(TOP).def
 endif
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 6
 EQUIV_BUDGET ?= 900
 
 .PHONY: model-test vectors vectors-check unit function early equiv scan-shift reset-check reset-check-netlist picture \
-    vt-share check-final power-reports power-ratios macro-power own-checks signoff signoff-1.0 ci \
+    vt-share check-final power-reports power-ratios macro-power own-checks signoff signoff-1.1 signoff-1.0 ci \
     bist-netlist bist-stuck mutant-equiv
 
 model-test:
@@ -50,9 +65,13 @@ function: $(RELEASE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/function
 
 # The placement that the early run judges is the flow's, before the ECO, so release 1.0's configuration
-# serves.
+# serves release 1.1 too.
+ifeq ($(RELEASE),2.0)
+early: grade-early
+else
 early: $(FLOW_DIR)/place.odb macro-libs
 	signoff run signoff/format_selector.toml --early $(FLOW_DIR)/place.def --out $(BUILD)/signoff-early
+endif
 
 # OWN CHECKS
 # An undecided or failed proof is open work only while signoff/pending lists it.
@@ -93,7 +112,7 @@ FULL_POWER_DIR ?= $(SIGNOFF_DIR)/power_full
 POWER_RUN = signoff run $(SIGNOFF_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_$(1) \
     -D power_run=test=$(2) -D power_from=$(2)_start_ns -D power_to=$(2)_end_ns
 
-power-reports: $(RELEASE_LAYOUT) macro-libs
+power-reports: $(RELEASE_LAYOUT) $(RELEASE_MACRO_LIBS)
 	$(if $(filter $(SIGNOFF_DIR)/power_full,$(FULL_POWER_DIR)),$(call POWER_RUN,full,workload))
 	$(call POWER_RUN,idle,idle)
 	$(call POWER_RUN,quarter,quarter)
@@ -125,27 +144,32 @@ own-checks: reset-check reset-check-netlist scan-shift bist-netlist bist-stuck v
 # run's figures to runs/signoff.csv, pass or fail; only a passing run's are committed.
 SIGNOFF_FLAGS ?=
 
-signoff: $(RELEASE_VIEWS) gds macro-libs
+# The grade's frozen check starts from release 1.1's final layout.
+signoff: $(RELEASE_VIEWS) $(if $(filter 2.0,$(RELEASE)),eco-layout,gds) $(RELEASE_MACRO_LIBS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
 	$(MAKE) -k own-checks RELEASE=$(RELEASE) || status=1; \
 	$(MAKE) -k power-reports RELEASE=$(RELEASE) FULL_POWER_DIR=$(SIGNOFF_DIR)/$(TOP) || status=1; \
 	exit $$status
 
-# Release 1.0, its layout and its configuration, as they were signed off.
+# Releases 1.1 and 1.0, their layouts and their configurations, as they were signed off.
+signoff-1.1:
+	$(MAKE) signoff RELEASE=1.1
+
 signoff-1.0:
 	$(MAKE) signoff RELEASE=1.0
 
 # CONTINUOUS INTEGRATION
-# The whole list runs on every landing, from a clean checkout.
+# The whole list runs on every landing, from a clean checkout. It builds and checks release 2.0, the grade; the
+# released layouts are no longer rebuilt there, and their inputs are held by content instead.
 ci:
 	$(MAKE) model-test
 	$(MAKE) vectors-check
 	$(MAKE) unit
-	$(MAKE) eco-test gds-selftest
+	$(MAKE) eco-test gds-selftest check-released
 	$(MAKE) reset-check
 	$(MAKE) function
-	$(MAKE) ci-flow check eco-layout check-final vt-share
+	$(MAKE) grade-route grade-check-flow grade-check grade-layout check-final vt-share
 	$(MAKE) early
 	$(MAKE) scan-shift reset-check-netlist bist-netlist bist-stuck
 	$(MAKE) equiv
@@ -156,7 +180,8 @@ ci:
 picture: $(RELEASE_LAYOUT)
 	@mkdir -p $(LOG_DIR)
 	$(PYTHON) scripts/layout_image.py $(FINAL_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
-	    --picture doc/layout.png --m7 doc/layout_m7.png $(if $(filter 1.1,$(RELEASE)),--eco doc/layout_eco.png) \
+	    $(if $(filter 2.0,$(RELEASE)),--picture doc/layout_1650.png --m7 doc/layout_1650_m7.png,--picture doc/layout.png --m7 doc/layout_m7.png) \
+	    $(if $(filter 1.1,$(RELEASE)),--eco doc/layout_eco.png) \
 	    --width 900 > $(LOG_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	@grep '^layout_image:' $(LOG_DIR)/picture.log
