@@ -130,3 +130,85 @@ Bench runs are named by their plusargs (``test=NAME``).
        region number, and a free for another region is ignored as stale.
      - ``test=allocator`` (stale frees); ``test=config`` and ``test=random``
        (order of a region write against pages).
+
+1650 MHz grade
+==============
+
+The grade was reviewed by one reviewer, who had the requirements, the plan's
+section on the grade, its draft limits and the released design, and looked for
+faults against the budgets and at mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The macros' power views fix the energy of an access at the 666 ps
+       period, and the macro power check caps each macro at its specified
+       full-access power. At 606 ps a hash table accessed in 99.4% of cycles
+       draws 1.69 mW plus 0.05 mW idle, over its 1.6 mW cap, and its access
+       rate check is 9.9% off. Taking the energy at 606 ps instead would
+       understate full load by about 1.4 mW.
+     - medium
+     - An access keeps its energy. Full access is 2.2, 1.76 and 2.64 mW at
+       1.65 GHz and 0.05 mW with the enables low, and the power views and the
+       check take the grade's period.
+     - The grade's macro power views at 606 ps
+       (``scripts/macro_power_lib.py --period-ns 0.606``) and the macro power
+       check at the grade's estimates; sign-off's ``power`` and ``ir`` checks
+       on the grade's configuration.
+   * - G2
+     - The crossing bound is written in as 666 ps, over the grade's 606 ps
+       limit. Taken from each mode's own clock, it would be 5,000 ps in
+       ``shift``. The scan ports' share in ``func`` and ``bist`` is 242 ps at
+       606 ps, but the settings that all releases share already ask for
+       266 ps.
+     - medium
+     - Every bound derived from the core period takes 606 ps in every mode.
+       The scan ports' entry moves out of the settings that all releases
+       share and into each release's own configuration. The released
+       constraints stay byte for byte, and the grade has its own mode and
+       crossings files.
+     - Sign-off's ``sdc`` and ``constrained`` checks in ``func``, ``bist`` and
+       ``shift`` on the grade's configuration; the released constraints held
+       by content in CI (``make check-released``).
+   * - G3
+     - The plan's path table gave the hash-table loop 346 ps at 606 ps, with
+       no setup or OCV counted. Net of both it has about 325 ps, and it cannot
+       take another stage.
+     - low
+     - The table gives net figures, and the loop's depth is read against them
+       before SLVT is relied on.
+     - The grade's baseline run, release 1.1's layout timed at 606 ps (record
+       ``baseline``), whose path report gives the loop's depth against the
+       325 ps.
+   * - G4
+     - A die of 250.0 x 118.29 um has the same area, so it passes the area
+       goal, but it does not fit the chip's slot.
+     - low
+     - The locked limits hold the die's width and height as well as its area.
+       The frozen table keeps ports, pins, pin order and outline against
+       release 1.1.
+     - The die width and height goals; the grade's frozen check (ports, pins,
+       pin order and outline against release 1.1).
+
+One proposal was not taken. A cell ceiling of 76,000 would be the planned size
+itself, and synthesis settings alone can move the count by half, so the ceiling
+stays at twice the planned size. The limit that matters on this machine, about
+110,000 synthesized cells in one level, is watched at each synthesis.
+
+The review found these sound:
+
+- the port budgets at 606 ps, and keeping them in picoseconds;
+- hold;
+- the macro's derate and its minimum period;
+- the 30.3 ps skew bar at the port registers;
+- scan shift and TCK;
+- the idle and quarter-load ratios measured at 606 ps;
+- the static drop after the 10% rise in power;
+- throughput and latency counted in cycles.

@@ -584,3 +584,106 @@ the die's lower-left corner.
 The static drop limit is 3% at 1.25 times full-load power. Drop scales with
 current, so this is 3% / 1.25 = 2.4% at full-load power, which is what
 sign-off measures.
+
+1650 MHz grade
+==============
+
+Release 2.0 is a faster speed grade of the same block. It keeps release 1.1's
+function, units, macros and pipeline, and we lay it out again in the same
+outline, a core of 236.736 x 118.800 um in a die of 240.192 x 123.120 um. Pins,
+pin order, bumps and the power grid are those of release 1.1, so the chip can
+place the grade in the same slot.
+
+Only ``clk`` in ``func`` and ``bist`` changes, from 666 ps to 606 ps (1.65 GHz
+at SS, 0.63 V, 100 C). Scan shift stays at 200 MHz and TCK at 50 MHz. The
+uncertainty is still 20 ps for setup and 8 ps for hold.
+
+Port paths
+----------
+
+The port budgets come from the neighbours' wires and registers, which do not
+speed up with our clock, so we keep them in picoseconds. The block's share of a
+port path is the period less the uncertainty and the budget, and it loses the
+full 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - At 666 ps
+     - At 606 ps
+   * - Ingress pin to its register
+     - 379 ps
+     - 319 ps
+   * - Free-return pin to its register
+     - 346 ps
+     - 286 ps
+   * - Register to descriptor pin
+     - 313 ps
+     - 253 ps
+   * - Hash-table read to the match register, net of setup and OCV
+     - about 385 ps
+     - about 325 ps
+   * - Port registers from the mean clock arrival
+     - within 30 ps
+     - within 30 ps
+
+The hash-table row is what remains behind the macro's read, 240 ps with its
+derate. It is the one loop in the design that cannot take another stage.
+
+Closing timing
+--------------
+
+We close the grade in implementation first:
+
+- synthesis at the grade's period;
+- SLVT cells up to the specification's limit of 28% (release 1.1 uses about
+  6.6%), gate sizing, and LVT wherever it helps;
+- useful skew only inside the block, because the port registers must stay
+  within 30 ps of the mean clock arrival.
+
+We change RTL only where a path report at SS shows logic that threshold and
+sizing cannot bring under the period. Each change is a patch in
+``eco/grade_1650/``, applied after release 1.1's patch to a copy of the frozen
+RTL, with the path as its reason. Latency stays at most 600 cycles and the page
+interval at 512 cycles.
+
+The nested gating enables also lose 60 ps. Their registers stay beside the
+root gates, and we read the clock-gating checks at SS.
+
+Constraints
+-----------
+
+A bound derived from the core period takes 606 ps in every mode, whatever the
+mode's own clock is. This holds for the crossing bound and for the scan ports'
+share in ``func`` and ``bist``, which is 40% of the period (242 ps).
+
+The released constraints must stay byte for byte as they are. The grade
+therefore has its own mode files in ``constraints/grade_1650``, which set the
+periods and source the released clock, port and derate files, and its own
+crossings file.
+
+Power and drop
+--------------
+
+A macro access keeps its energy, so the full-access estimates scale with the
+clock: 2.2 mW for the 128x64, 1.76 mW for the 64x64 and 2.64 mW for the 256x64,
+with 0.05 mW when the enables are low. Full-load power rises by about 10%, and
+the static drop with it, to about 1.55% against the 2.4% limit. The idle and
+quarter-load ratios are measured with the testbench's clock at the grade's
+period.
+
+Build and sign-off
+------------------
+
+The grade has its own sign-off configuration, which includes its locked limits.
+These hold the die's width and height as well as its area. The configuration's
+frozen table starts from release 1.1's final layout and keeps ports, pins, pin
+order and outline. The grade's design description is generated from
+``design.json`` with the core clock at the grade's period, and every bench run
+gets ``+period_ns=0.606``. The grade builds in ``build/grade`` through its own
+make targets (``grade-*``), while releases 1.0 and 1.1 keep their flows and
+configurations and still build.
+
+The testbench is frozen for the grade. A miss is listed as pending and never
+cured by a change to the bench.
