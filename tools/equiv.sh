@@ -76,6 +76,11 @@ PY
   echo "clock: ['clk', 'tck']"
   echo "control_rule: off"
   echo "constants: {scan_en: 0}"
+  # A layout that splits clock gates into clones asks for them to be taken as copies of the gate that
+  # the paired registers share (EQUIV_CLONED_GATES=allow); the pass line then names it.
+  if [ -n "${EQUIV_CLONED_GATES:-}" ]; then
+    echo "cloned_gates: $EQUIV_CLONED_GATES"
+  fi
   echo "hints: ['$stages']"
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
