@@ -37,6 +37,7 @@ RELEASE_STAGES := $(GRADE_SYNTH_DIR)/stages
 RELEASE_LAYOUT := grade-layout
 RELEASE_VIEWS := grade-views
 RELEASE_MACRO_LIBS := grade-macro-libs
+RELEASE_CLONED_GATES := allow
 MACRO_POWER_FLAGS := --period-ns $(GRADE_PERIOD_NS)
 FINAL_NETLIST := $(GRADE_VIEWS_DIR)/$(TOP).v
 FINAL_DEF := $(GRADE_FINAL_DIR)/$(TOP).def
@@ -76,7 +77,8 @@ endif
 # OWN CHECKS
 # An undecided or failed proof is open work only while signoff/pending lists it.
 equiv: $(RELEASE_VIEWS)
-	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_STRICT_X=$(RELEASE_STRICT_X) DESIGN_JSON=$(RELEASE_DESIGN) tools/equiv.sh $(FINAL_NETLIST) $(CHECK_DIR)/equiv \
+	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_STRICT_X=$(RELEASE_STRICT_X) EQUIV_CLONED_GATES=$(RELEASE_CLONED_GATES) \
+	    DESIGN_JSON=$(RELEASE_DESIGN) tools/equiv.sh $(FINAL_NETLIST) $(CHECK_DIR)/equiv \
 	    $(RELEASE_STAGES) || $(PYTHON) scripts/pending_row.py equiv_rtl
 
 scan-shift: $(RELEASE_VIEWS)
