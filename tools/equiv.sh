@@ -59,6 +59,71 @@ text = re.sub(r'(module\s+format_selector\s*\()([^;]*?)\);', lambda m: m.group(1
 open(sys.argv[2], 'w').write(text)
 PY
 
+# CLOCK GATE CLONES
+# A layout that splits clock gates into clones (EQUIV_CLONED_GATES=allow) gets two proofs. The netlist with
+# each clone merged back into its gate (its gated clock joined to the gate's, the clone removed) is proved
+# against the RTL as above, and the netlist as laid out is proved against the merged one with registers
+# paired by name, the clones taken as copies of their gates and each gate as the enable of its registers, so
+# every clone's enable cone is compared. eqcheck pairs no register behind a clone with the RTL directly. EQUIV_CLONE_FAULT=1 ties one clone's enable to its scan enable in the laid-out copy,
+# which the second proof must refuse.
+if [ -n "${EQUIV_CLONED_GATES:-}" ]; then
+  mkdir -p "$out/clones/in"
+  cp "$out/in/ref.v.boxes" "$out/clones/in/boxes"
+  python3 - "$out/in/net.v" "$out/clones/in/golden.v" "$out/clones/in/candidate.v" "${EQUIV_CLONE_FAULT:-0}" <<'PY' || exit 1
+import re, sys
+text = open(sys.argv[1]).read()
+instance = re.compile(r'^\s*(ICG\w+)\s+(\\\S+|\w+)\s*\((.*?)\);\n', re.M | re.S)
+gates = {}
+for found in instance.finditer(text):
+    pins = dict(re.findall(r'\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)', found.group(3)))
+    gates[found.group(2).strip()] = (found, {pin: net.strip() for pin, net in pins.items()})
+clones = {name: gate for name, gate in gates.items() if re.search(r'_clone\d+$', name)}
+if not clones:
+    sys.exit("equiv: EQUIV_CLONED_GATES is set but the netlist has no clock gate clone")
+merged = text
+for name, (found, pins) in sorted(clones.items()):
+    original = re.sub(r'_clone\d+$', '', name)
+    if original not in gates:
+        sys.exit(f"equiv: clone {name} has no gate {original}")
+    merged = merged.replace(found.group(0), '')
+    gated = gates[original][1]['GCLK']
+    merged = re.sub(r'\(\s*' + re.escape(pins['GCLK']) + r'\s*\)', lambda match: f'({gated} )', merged)
+    merged = re.sub(r'^\s*wire\s+' + re.escape(pins['GCLK']) + r'\s*;\n', '', merged, flags=re.M)
+candidate = text
+if sys.argv[4] == '1':
+    name, (found, pins) = sorted(clones.items())[0]
+    candidate = candidate.replace(found.group(0), found.group(0).replace(f".ENA({pins['ENA']}", f".ENA({pins['SE']}", 1))
+    print(f"equiv: fault: the enable of {name} tied to its scan enable")
+open(sys.argv[2], 'w').write(merged)
+open(sys.argv[3], 'w').write(candidate)
+print(f"equiv: {len(clones)} clock gate clones merged into {len({re.sub(r'_clone[0-9]+$', '', n) for n in clones})} gates")
+PY
+  cp "$out/clones/in/golden.v" "$out/in/net.v"
+  {
+    echo "input_paths:"
+    echo "  - ['in/golden.v', 'in/boxes']"
+    echo "  - ['in/candidate.v', 'in/boxes']"
+    echo "verilog_design1_top: 'format_selector'"
+    echo "verilog_design2_top: 'format_selector'"
+    printf "liberty_files: ["; printf "'%s', " "${libs[@]}" | sed 's/, $//'; echo "]"
+    echo "registers: paired"
+    echo "cloned_gates: $EQUIV_CLONED_GATES"
+    echo "clock_gates: as_enables"
+    echo "clock: ['clk', 'tck']"
+    echo "control_rule: off"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'eqcheck.log'"
+    echo "budget_wall_s: ${EQUIV_BUDGET:-900}"
+    echo "threads: ${EQUIV_THREADS:-4}"
+  } > "$out/clones/job.yaml"
+  (cd "$out/clones" && rm -f report.json && eqcheck --config job.yaml > eqcheck.out 2>&1)
+  status=$?
+  tail -3 "$out/clones/eqcheck.out"
+  echo "equiv: clones against the merged netlist, eqcheck exit $status"
+  [ "$status" -eq 0 ] || exit "$status"
+  [ "${EQUIV_CLONE_FAULT:-0}" != 1 ] || exit 0
+fi
+
 # JOB
 # Registers are free and matched through the synthesis stages. No reset is named, so the
 # netlist must act as the RTL from any power-up state. Only scan_en is held, and test_mode is
@@ -76,11 +141,6 @@ PY
   echo "clock: ['clk', 'tck']"
   echo "control_rule: off"
   echo "constants: {scan_en: 0}"
-  # A layout that splits clock gates into clones asks for them to be taken as copies of the gate that
-  # the paired registers share (EQUIV_CLONED_GATES=allow); the pass line then names it.
-  if [ -n "${EQUIV_CLONED_GATES:-}" ]; then
-    echo "cloned_gates: $EQUIV_CLONED_GATES"
-  fi
   echo "hints: ['$stages']"
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
