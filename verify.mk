@@ -46,7 +46,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 6
 EQUIV_BUDGET ?= 900
 
-.PHONY: model-test vectors vectors-check unit function early equiv scan-shift reset-check reset-check-netlist picture \
+.PHONY: model-test vectors vectors-check unit function early equiv equiv-clones-selftest scan-shift reset-check reset-check-netlist picture \
     vt-share check-final power-reports power-ratios macro-power own-checks signoff signoff-1.1 signoff-1.0 ci \
     bist-netlist bist-stuck mutant-equiv
 
@@ -80,6 +80,12 @@ equiv: $(RELEASE_VIEWS)
 	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_STRICT_X=$(RELEASE_STRICT_X) EQUIV_CLONED_GATES=$(RELEASE_CLONED_GATES) \
 	    DESIGN_JSON=$(RELEASE_DESIGN) tools/equiv.sh $(FINAL_NETLIST) $(CHECK_DIR)/equiv \
 	    $(RELEASE_STAGES) || $(PYTHON) scripts/pending_row.py equiv_rtl
+
+# The proof of the clock gate clones must refuse a netlist in which one clone's enable is tied elsewhere.
+equiv-clones-selftest: $(RELEASE_VIEWS)
+	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_CLONED_GATES=$(RELEASE_CLONED_GATES) EQUIV_CLONE_FAULT=1 \
+	    DESIGN_JSON=$(RELEASE_DESIGN) tools/equiv.sh $(FINAL_NETLIST) $(CHECK_DIR)/equiv_clone_fault $(RELEASE_STAGES); \
+	    test $$? -eq 1
 
 scan-shift: $(RELEASE_VIEWS)
 	tools/scan_shift.sh $(FINAL_NETLIST) $(CHECK_DIR)/scan_shift
@@ -174,7 +180,7 @@ ci:
 	$(MAKE) grade-route grade-check-flow grade-check grade-layout check-final vt-share
 	$(MAKE) early
 	$(MAKE) scan-shift reset-check-netlist bist-netlist bist-stuck
-	$(MAKE) equiv
+	$(MAKE) equiv equiv-clones-selftest
 
 # PICTURE
 # The README's picture of the final layout, cells coloured by unit with the macros and the M9 grid, and the
