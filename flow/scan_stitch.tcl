@@ -13,7 +13,8 @@ set flops [lsort -integer -index 2 $flops]
 set count [llength $flops]
 
 # A chain must not end on the first stage of a synchronizer, which takes its D from a port or from a flop that
-# is not scanned (the TAP's), nor on a flop that drives a port itself.
+# is not scanned (the TAP's), nor on a flop that drives a port itself. A port's input buffer counts as the
+# port: the core reset synchronizer's first stage takes rst_n through one.
 proc fit_to_end {inst} {
     if {[llength [[[$inst findITerm QN] getNet] getBTerms]]} {
         return 0
@@ -21,6 +22,13 @@ proc fit_to_end {inst} {
     set net [[$inst findITerm D] getNet]
     if {[llength [$net getBTerms]]} {
         return 0
+    }
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]
+            && [llength [[[$driver findITerm A] getNet] getBTerms]]} {
+            return 0
+        }
     }
     foreach iterm [$net getITerms] {
         set master [[[$iterm getInst] getMaster] getName]
