@@ -81,7 +81,8 @@ equiv: $(RELEASE_VIEWS)
 	    DESIGN_JSON=$(RELEASE_DESIGN) tools/equiv.sh $(FINAL_NETLIST) $(CHECK_DIR)/equiv \
 	    $(RELEASE_STAGES) || $(PYTHON) scripts/pending_row.py equiv_rtl
 
-# The proof of the clock gate clones must refuse a netlist in which one clone's enable is tied elsewhere.
+# The proof of the clock gate clones must refuse a netlist in which one clone's enable is tied elsewhere. The
+# tool takes about 8 minutes to find that difference, so this runs with the own checks, not in CI.
 equiv-clones-selftest: $(RELEASE_VIEWS)
 	EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_CLONED_GATES=$(RELEASE_CLONED_GATES) EQUIV_CLONE_FAULT=1 \
 	    DESIGN_JSON=$(RELEASE_DESIGN) tools/equiv.sh $(FINAL_NETLIST) $(CHECK_DIR)/equiv_clone_fault $(RELEASE_STAGES); \
@@ -143,7 +144,8 @@ mutant-equiv:
 	MUTANT_JOBS=4 EQUIV_THREADS=1 EQUIV_BUDGET=$(EQUIV_BUDGET) tools/mutant_equiv.sh $(CHECK_DIR)/mutant_equiv \
 	    || $(PYTHON) scripts/pending_row.py mutant_equiv
 
-own-checks: reset-check reset-check-netlist scan-shift bist-netlist bist-stuck vt-share check-final equiv
+own-checks: reset-check reset-check-netlist scan-shift bist-netlist bist-stuck vt-share check-final equiv \
+    $(if $(RELEASE_CLONED_GATES),equiv-clones-selftest)
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the whole sign-off run, then the
@@ -180,7 +182,7 @@ ci:
 	$(MAKE) grade-route grade-check-flow grade-check grade-layout check-final vt-share
 	$(MAKE) early
 	$(MAKE) scan-shift reset-check-netlist bist-netlist bist-stuck
-	$(MAKE) equiv equiv-clones-selftest
+	$(MAKE) equiv
 
 # PICTURE
 # The README's picture of the final layout, cells coloured by unit with the macros and the M9 grid, and the

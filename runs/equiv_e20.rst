@@ -57,8 +57,16 @@ Together they give the routed netlist's equivalence to the RTL.
 
 The second proof is seen to fail on a bad input. With
 ``EQUIV_CLONE_FAULT=1`` the first clone's enable is tied to its scan enable
-in the laid-out copy, and the proof ends NOT-EQUIVALENT (exit 1), which
-``make equiv-clones-selftest`` requires.
+in the laid-out copy, and the proof ends NOT-EQUIVALENT (exit 1) after about
+8 minutes, which ``make equiv-clones-selftest`` requires. It runs with the own
+checks of ``make signoff``, not in CI, for that time.
+
+.. code-block:: text
+
+   equiv: fault: the enable of \u_egress.gen_entry[0].u_entry_gate.u_icg_clone1 tied to its scan enable
+   equiv: 20 clock gate clones merged into 8 gates
+   Verdict: NOT-EQUIVALENT (exit 1)
+   equiv: clones against the merged netlist, eqcheck exit 1
 
 What the two proofs assume beyond release 1.1's: that the clones power up
 alike (a clock gate's latch) and that a library clock gate may stand for an
