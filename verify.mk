@@ -39,6 +39,8 @@ RELEASE_VIEWS := grade-views
 RELEASE_MACRO_LIBS := grade-macro-libs
 RELEASE_CLONED_GATES := allow
 MACRO_POWER_FLAGS := --period-ns $(GRADE_PERIOD_NS)
+# The grade's bench runs carry its period, and sign-off names them with it.
+POWER_RUN_PERIOD := ,period_ns=$(GRADE_PERIOD_NS)
 FINAL_NETLIST := $(GRADE_VIEWS_DIR)/$(TOP).v
 FINAL_DEF := $(GRADE_FINAL_DIR)/$(TOP).def
 endif
@@ -119,7 +121,7 @@ check-final: $(RELEASE_LAYOUT)
 # folder as FULL_POWER_DIR and that run is not repeated.
 FULL_POWER_DIR ?= $(SIGNOFF_DIR)/power_full
 POWER_RUN = signoff run $(SIGNOFF_CONFIG) --only power -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/power_$(1) \
-    -D power_run=test=$(2) -D power_from=$(2)_start_ns -D power_to=$(2)_end_ns
+    -D power_run=test=$(2)$(POWER_RUN_PERIOD) -D power_from=$(2)_start_ns -D power_to=$(2)_end_ns
 
 power-reports: $(RELEASE_LAYOUT) $(RELEASE_MACRO_LIBS)
 	$(if $(filter $(SIGNOFF_DIR)/power_full,$(FULL_POWER_DIR)),$(call POWER_RUN,full,workload))

@@ -3,6 +3,9 @@
 # the 1500 MHz period, and the scan ports' share of that period. The rest is shared with the 1650 MHz grade.
 include = ["signoff/format_selector.shared.toml"]
 
+[vars]
+power_run = "test=workload"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -9,9 +9,10 @@
 # the strap and 1.3 um from the bump's centre, which stand for the spread of the bump's pad.
 # POWER
 # Full load by default: the workload run from its fifth descriptor to its last
-# beat. The idle and quarter-load runs set these with -D.
+# beat. The idle and quarter-load runs set these with -D. The bench run itself,
+# power_run, is named by each configuration, since the grade's runs carry its
+# period.
 [vars]
-power_run = "test=workload"
 power_from = "workload_start_ns"
 power_to = "workload_end_ns"
 

@@ -11,6 +11,7 @@ patience = 3
 # limits, which measured the gap that the grade had to close.
 [vars]
 grade_build = "build/grade"
+power_run = "test=workload,period_ns=0.606"
 
 [files]
 synth = "$grade_build/synth/format_selector.v"
