@@ -28,9 +28,11 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) DESIGN_JSON=$(GRADE
 # CLOCK GATE CLONES
 # The egress gates' and the ingress order entries' enables come from desc_ready and the ingress handshake
 # late in the cycle, and each gate clocks 90 to 128 registers, so its own clock pin sat some 180 ps ahead of
-# the registers' mean (trial G01). Split into gates of up to 32 registers, they sit lower in the tree.
+# the registers' mean (trial G01). Split, in SLVT, they sit lower in the tree. Gates of up to 32 registers
+# (W05) made the tree builder pad the always-running tree with 140 buffers, and idle power missed its limit;
+# gates of up to 64 registers keep the tree at release 1.1's size (trial G05).
 GRADE_GATE_CLONES := u_egress.*u_icg u_ingress.gen_order_entry*u_icg
-GRADE_GATE_CLONE_SINKS := 32
+GRADE_GATE_CLONE_SINKS := 64
 GRADE_GATE_CLONE_CELL := ICGx4_ASAP7_75t_SL
 
 .PHONY: grade-gap grade-rtl grade-synth grade-place grade-cts grade-route grade-layout grade-views grade-check-flow \

@@ -1,6 +1,6 @@
-===========================================
-G01 to G03: closing the 1650 MHz grade
-===========================================
+=============================================
+G01 to G05: closing the 1650 MHz grade
+=============================================
 
 After the baseline (record B01), the grade was laid out anew from release
 1.1's RTL: synthesis at 606 ps, the released floorplan script (same outline,
@@ -47,6 +47,14 @@ flow's timer at the end of the ECO stage, setup at SS in ``func``.
      - +7.5
      - 11.01%
      - 71,743
+   * - G04
+     - G03 with scan chains that end on no flop fed through a port's
+       input buffer
+     - +8.4
+     - 0
+     - +8.4
+     - 9.97%
+     - 74,943
 
 G01: the first synthesis stopped short
 ======================================
@@ -105,3 +113,115 @@ on 39 edges, against 21 on 20 for release 1.0). The SLVT share rose to 11.0%,
 of which the 28 gates are a trace. The rest came from the setup repair.
 
 Nothing in the RTL changed. The grade's RTL is release 1.1's.
+
+T03: the whole run on G03
+=========================
+
+A whole sign-off run on G03 in the working tree (``--out build/signoff-t03``,
+-j 6) passed slack (+11.0 ps at SS, hold +6.0 ps at FF), electrical, clocks,
+sdc, constrained, frozen, goals, equiv, rtl, gatesim, mutants, coverage, drc,
+lvs and routing, and failed three checks:
+
+.. code-block:: text
+
+   FAIL  crossings    11 of 12 items passed, 409 s
+         fail reset/rst_n: rst_n to u_rst_sync.stage_1: stage 1 of 2 (u_rst_sync.stage_1) must feed one
+              flip-flop of its own clock and nothing else, and feeds scan_out[9], u_rst_sync.stage_2
+   ERROR power        0 of 1 items passed, 241 s
+         error run: power.workload is plusargs, or one of the bench's runs: test=workload,period_ns=0.606, ...
+   ERROR ir           0 of 1 items passed, 241 s
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for format_selector_1650: run once with --record, and commit it
+
+Scan chain 9 ended on the core reset synchronizer's first stage. The
+stitching script already keeps that flop off a chain's end when its D net
+holds a port, but placement puts an input buffer between ``rst_n`` and the
+flop. The rule now counts a port's input buffer as the port. The released
+chains end on internal registers, which the rule leaves as they were.
+
+The grade's bench runs carry ``+period_ns=0.606``, and sign-off names each
+run by all its plusargs, so the power run of the shared settings
+(``test=workload``) matched none. Each configuration now names its own power
+run, and the grade's idle and quarter-load runs add the period the same way.
+The record row is written by the whole run with ``--record``.
+
+G04
+===
+
+With the stitching rule, chain 9 ends on the synchronizer's second stage, and
+the layout otherwise follows G03's steps. Its flow timer read +8.4 ps at SS
+and +8.4 ps hold at FF; sign-off's slack check +10.3 ps and hold +8.2 ps, and
+crossings 12 of 12. Sign-off's power check on G04, with the run named by its
+period, passed 4 of 4 at 40.27 mW (``--out build/signoff-p04``). Its final
+DEF (md5 ``b4a2547b...``) is the one that the clean checkout of W05 built.
+
+Releases 1.0 and 1.1 after the grade's changes (Q02)
+====================================================
+
+The grade's changes touch scripts that the released flows share, each behind
+a variable that the released flows leave unset. A clean clone of 9843404
+rebuilt both released layouts with ``make eco-layout THREADS=8`` in 12.5
+minutes:
+
+.. code-block:: text
+
+   1183c42bba620de041bc0b6d0ed4ffe7  build/flow/final/format_selector.def       (W04: the same)
+   3c7842255514811480c4796895922b5d  build/eco/flow/final/format_selector.def   (W04: the same)
+
+Release 1.1's configuration, with its settings now split between its own
+file and the file shared with the grade, was run in part on that build:
+rebuilt, design, frozen (7 of 7), slack (+21.0 ps, hold +6.9 ps), sdc,
+constrained and record (5 of 5) passed. Goals reported five of eight; the
+other three need the bench and layout figures that a partial run does not
+measure. The scan stitching rule came after this rebuild, and W05 rebuilt
+both released layouts again from its clean checkout.
+
+G05: gates of up to 64 registers
+================================
+
+W05's idle power missed its limit (15.8% against 15%, record W05) because the
+tree builder padded the always-running tree to balance the 20 split gates of
+up to 32 registers. Run alone on W05's placement, the tree stage gave 128
+buffers with gates of up to 64 registers (8 clones), against 259 with 20
+clones. G05 is G04 with ``GRADE_GATE_CLONE_SINKS`` at 64, built in a clone of
+399e4ff through the ECO stage (``make grade-layout GRADE_GATE_CLONE_SINKS=64
+THREADS=8``) and judged by sign-off's slack and power checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - G04 and W05 (32)
+     - G05 (64)
+   * - Always-running tree after the tree stage
+     - 259 buffers (35 BUFx12, 86 BUFx8, 138 BUFx4)
+     - 128 buffers (38, 71, 19)
+   * - Flow timer after the ECO stage, setup SS / hold FF
+     - +8.4 / +8.4 ps
+     - +1.5 / +8.8 ps
+   * - Sign-off's slack check, setup SS / hold FF
+     - +10.3 / +8.2 ps
+     - +4.7 / +7.5 ps
+   * - Full-load power (cells)
+     - 40.27 mW (23.12)
+     - 39.71 mW (22.56)
+   * - Idle power (cells)
+     - 4.96 mW (3.66), 15.8%
+     - 4.46 mW (3.16), 14.0%
+   * - SLVT, cells
+     - 9.97%, 74,943
+     - 10.17%, 75,322
+   * - Router violations
+     - 0
+     - 0
+
+The idle figures come from sign-off's power check on the idle run with its
+window (``-D power_run=test=idle,period_ns=0.606``), as the power reports take
+them; the quarter-load run was not made for G05. The enable paths close with
+less in hand: the worst path at the tree stage was the head gate's first
+clone at -11.0 ps, which the repair on global routes closed.
+
+The grade's settings now split the gates into up to 64 registers. This
+layout has had no whole sign-off run yet, nor its own checks: W05's figures
+stay those of the layout of 7746ae8.
+
