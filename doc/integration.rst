@@ -9,7 +9,9 @@ macro, routes over it only on reserved M7 tracks and feeds it from bumps over
 its M9 grid. What the ports and registers do is in the interface
 specification, and the design behind it in the plan. Release 1.1 is signed
 off by run W04 (SIGNOFF PASS), and the project overview, sections Status and
-Releases, lists what is still open.
+Releases, lists what is still open. Release 2.0 is a 1650 MHz grade of
+release 1.1 for the same place in the chip. Its last section below gives what
+it changes, and everything else here holds for it as written.
 
 Figures name the run that produced them (see the runs table). Release 1.1's
 layout is X05: the layout of release 1.0 (run H05, of commit 3506318) with the
@@ -490,3 +492,91 @@ The GDS holds the die's outline on layer 235/0, the platform's die-area
 layer, so its extent is the die, 240.192 x 123.120 um, the abstract's size.
 The stream stops with an error if the extent and the DEF's die area differ
 (record G01). The GDS and the abstract share their origin.
+
+1650 MHz grade (release 2.0)
+============================
+
+Release 2.0 is not released yet: its sign-off run passes, but its idle
+power is 15.8% of full load, over the 15% limit (project overview, section
+Status). What follows describes the grade as it stands.
+
+Release 2.0 is a faster speed grade of the same block: release 1.1's function,
+laid out anew with ``clk`` at 606 ps (1.65 GHz at SS) in ``func`` and
+``bist``. It takes release 1.1's place in the chip unchanged. Outline, pins,
+pin order, bumps, grid, reserved M7 tracks, scan, TAP and BIST are as
+described above, and sign-off's frozen check holds the ports, pins, pin order
+and outline against release 1.1's final layout. Its abstract has exactly
+release 1.1's pins: ``scripts/compare_lef_pins.py`` found 771 pins and 844
+shapes of equal names, order, directions, layers and coordinates, and no
+difference. The figures of this section come from run W05
+unless a row names another.
+
+To use the grade, the chip changes only its timing and power views:
+
+- the grade's timing views, parasitics and constraints in place of release
+  1.1's (the same names, under ``build/grade/views``);
+- the core clock at 606 ps in ``func`` and ``bist``, with the same
+  uncertainty (20 ps setup, 8 ps hold); shift stays at 5 ns and ``tck`` at
+  20 ns;
+- the supply current below, and the drop budget against it.
+
+The port budgets outside the block stay in picoseconds (ingress 267 ps, free
+return 300 ps, descriptor 333 ps from the mean clock arrival), so the block's
+own share of each port path is 60 ps shorter than at 1.5 GHz. The crossing
+bound of both resets and of the BIST request and status is one core period,
+606 ps, in every mode, and the scan ports have 242 ps of the core period in
+``func`` and ``bist``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 1.1
+   * - ``clk`` period, ``func`` and ``bist``
+     - 606 ps
+     - 666 ps
+   * - ``clk`` insertion in the timing views, SS / TT / FF (ps)
+     - 311.5 to 357.1 / 227.3 to 261.3 / 178.3 to 206.0
+     - 332.1 to 390.6 / 244.8 to 286.9 / 194.2 to 229.7 (V02)
+   * - Mean clock arrival at registers, SS / TT / FF (ps)
+     - 341.0 / 248.5 / 195.4
+     - 358.8 / 264.2 / 210.2 (W04)
+   * - Worst port register off the mean, SS (limit 5% of the period)
+     - +17.0 ps of 30.3, 0 of 1,712 over
+     - +13.9 ps of 33.3, 0 of 1,712 over (W04)
+   * - Setup slack at SS, ``func`` and ``bist``
+     - +10.3 ps
+     - +21.0 ps (W04)
+   * - Hold slack at FF, every mode
+     - +8.2 ps
+     - +6.9 ps (W04)
+   * - Power at full load, TT
+     - 40.27 mW, about 57.5 mA a rail at 0.70 V (estimate)
+     - 36.22 mW, about 52 mA (W04, estimate)
+   * - Of which macros
+     - 17.15 mW (estimate)
+     - 15.66 mW (W04, estimate)
+   * - Macro full-access estimates, 128x64 / 64x64 / 256x64
+     - 2.2 / 1.76 / 2.64 mW, 0.05 mW with the enables low
+     - 2.0 / 1.6 / 2.4 mW, 0.05 mW
+   * - Idle and quarter-load standard-cell power against full load (limits 15% and 40%)
+     - 15.8% (missed) and 37.3%
+     - 13.4% and 35.5% (W04)
+   * - Static drop at full load, VDD / VSS (limit 2.4%)
+     - 1.64% (11.5 mV) / 1.23% (8.6 mV), estimate
+     - 1.39% / 1.11% (W04, estimate)
+
+The clock gates of the egress descriptor queue and of the ingress order
+entries are split, in SLVT, so that their own clock pins sit lower in the
+tree: into 28 gates of up to 32 registers in W05's layout, and into 16 of up
+to 64 in the layout that the project's settings build now (trial G05, which
+brings idle power under its limit and has had no whole run yet). This is
+inside the block and changes nothing at its pins.
+
+Hand-off views of release 2.0 are built by ``make grade-views`` into
+``build/grade/views``, with the same files as release 1.1's (GDS, abstract,
+timing views at SS, TT and FF, netlist, parasitics, constraints of each mode),
+and ``make grade-layout`` builds the final layout into
+``build/grade/flow/final``. ``make picture`` draws ``doc/layout_1650.png`` and
+``doc/layout_1650_m7.png``.

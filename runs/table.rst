@@ -395,3 +395,146 @@ something are beside this table.
      - 75,112
      - \-
      - ``eco_x01.rst``
+   * - B01
+     - dfd12de
+     - release 1.1's layout (X05) timed against the 1650 MHz grade's constraints, sign-off's slack check (flow timer: -45.7, 598 endpoints)
+     - -39.0
+     - -4,239
+     - +6.9
+     - \-
+     - \-
+     - 75,112
+     - 19,527
+     - ``baseline_b01.rst``
+   * - G01
+     - 9bb26cc
+     - grade: synthesis at 606 ps (55,857 cells), released floorplan, placement, tree, routing and ECO stage; flow timer
+     - -59.2
+     - -194
+     - +7.9
+     - 21 tracks on 21 edges
+     - 0
+     - 74,942
+     - 19,499
+     - ``grade_g01.rst``
+   * - G02
+     - 1358814
+     - grade: egress and ingress order-entry clock gates split into clones of up to 32 registers, regular-threshold ICGx1; flow timer
+     - -37.3
+     - -257
+     - +8.3
+     - 33 tracks on 33 edges
+     - 0
+     - 73,326
+     - 19,349
+     - ``grade_g01.rst``
+   * - G03
+     - 1358814
+     - grade: the split gates in SLVT ICGx4; flow timer (sign-off's slack check +11.0 / hold +6.0)
+     - +2.9
+     - 0
+     - +7.5
+     - 39 tracks on 39 edges
+     - 0
+     - 71,743
+     - 19,255
+     - ``grade_g01.rst``
+   * - T03
+     - 1358814
+     - whole sign-off run on G03, working tree: crossings failed, chain 9 ended on the reset synchronizer's first stage; stopped after the failure was known
+     - +11.0
+     - 0
+     - +6.0
+     - \-
+     - 0
+     - 71,743
+     - 19,255
+     - ``grade_g01.rst``
+   * - E20
+     - e8f96be
+     - equivalence of G03's netlist: 520 registers behind clones without partner in four jobs (exit 2); with the clones merged and proved apart, exit 0 and exit 0; fault run exit 1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 71,743
+     - \-
+     - ``equiv_e20.rst``
+   * - G04
+     - 8db03e4
+     - grade: scan chains no longer end on a flop fed through a port's input buffer; flow timer, then sign-off's slack and crossings checks (+10.3 / hold +8.2, crossings 12 of 12)
+     - +8.4
+     - 0
+     - +8.4
+     - 21 tracks on 21 edges
+     - 0
+     - 74,943
+     - \-
+     - ``grade_g01.rst``
+   * - Q02
+     - 9843404
+     - releases 1.0 and 1.1 rebuilt in a clean clone after the grade's flow changes: final DEF md5 1183c42b and 3c784225, as W04; release 1.1's configuration in part (rebuilt, design, frozen, slack pass)
+     - +21.0
+     - 0
+     - +6.9
+     - \-
+     - 0
+     - 75,112
+     - \-
+     - ``grade_g01.rst``
+   * - W05
+     - 7746ae8
+     - make signoff with --record from a clean checkout: SIGNOFF PASS, 28 passed; own checks pass but the idle power ratio (15.8%, limit 15%); releases 1.0 and 1.1 rebuilt with W04's DEF md5
+     - +10.3
+     - 0
+     - +8.2
+     - \-
+     - 0
+     - 74,943
+     - 19,272
+     - ``whole_w05.rst``
+   * - D02
+     - 8db03e4
+     - DRC seeds 1 and 2 on G04's GDS (W05's DEF): 0 markers judged, 148 of 325 squares with W05's
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 74,943
+     - \-
+     - ``drc_d02.rst``
+   * - C04
+     - 399e4ff
+     - CI (.ci/run, clean clone, empty HOME) on the grade's G04 layout, route stage figures: passed in 28 min
+     - +8.5
+     - 0
+     - +8.1
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``whole_w05.rst``
+   * - G05
+     - 399e4ff
+     - grade: gates split to 64 registers; flow timer, then sign-off's slack check (+4.7 / hold +7.5) and power checks (full 39.71 mW, idle 14.0% of cells)
+     - +1.5
+     - 0
+     - +8.8
+     - \-
+     - 0
+     - 75,322
+     - \-
+     - ``grade_g01.rst``
+   * - R03
+     - 399e4ff
+     - signoff run --release on W05's build: SIGNOFF PASS, 29 passed, record 27 of 27
+     - +10.3
+     - 0
+     - +8.2
+     - \-
+     - 0
+     - 74,943
+     - 19,272
+     - ``whole_w05.rst``

@@ -6,55 +6,60 @@ estimates its size as ZERO, SAME, base-delta (BDI) and LZ in eight lanes, picks
 the cheapest format and a size class of 512 B to 3 KB, allocates a slot from a
 free-slot bitmap and returns a 128-bit descriptor. It is one flat block in
 ASAP7 at 1.5 GHz with 26 SRAM macros, full scan, a March BIST per macro and an
-IEEE 1149.1 TAP.
+IEEE 1149.1 TAP. Release 2.0 is a 1650 MHz speed grade of the same block,
+in release 1.1's outline and pins.
 
-![Final layout: eight lane columns of three macros each, the two bitmap macros at the north end of the spine](doc/layout.png)
+![Final layout of the 1650 MHz grade: eight lane columns of three macros each, the two bitmap macros at the north end of the spine](doc/layout_1650.png)
 
-The picture shows the final layout of release 1.1 (layout X05), cells
-coloured by unit, with the macros and the M9 supply straps.
-[doc/layout_m7.png](doc/layout_m7.png) shows its M7 layer alone, where the
-reserved tracks stay free, and [doc/layout_eco.png](doc/layout_eco.png) the
-part that the functional ECO of release 1.1 changed, its new cells in white.
-All three are drawn by `make picture`.
+The picture shows the final layout of the 1650 MHz grade as run W05 built it
+at commit `7746ae8` (gates split to 32 registers), cells coloured by unit, with the macros and the M9 supply straps, and
+[doc/layout_1650_m7.png](doc/layout_1650_m7.png) its M7 layer alone, where
+the reserved tracks stay free. Release 1.1's layout (X05) is in
+[doc/layout.png](doc/layout.png), [doc/layout_m7.png](doc/layout_m7.png) and
+[doc/layout_eco.png](doc/layout_eco.png), the part that its functional ECO
+changed. `make picture` draws those of the release that the checks judge.
 
 ## Targets
 
-Every figure below is release 1.1's and comes from the whole sign-off run
-W04, made by `make signoff` from a clean checkout of commit `4f979f9`, and
-from the project's own checks in that same make, unless the last column
-names another run. The records of the runs are in [runs/](runs/table.rst).
+Release 2.0's figures come from the whole sign-off run W05, made by
+`make signoff` from a clean checkout of commit `7746ae8`, and from the
+project's own checks in that same make. Release 1.1's come from W04, made the
+same way at `4f979f9`. A cell that names another run took its figure from
+that run. The records of the runs are in [runs/](runs/table.rst).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 2.0, 1650 MHz (W05, `7746ae8`) | Release 1.1, 1500 MHz (W04, `4f979f9`) |
 |---|---|---|---|
-| Sign-off verdict, release 1.1 | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | W04, `4f979f9` |
-| Throughput, page interval x lanes | at most 4096 | 512 x 8 = 4096 | W04, `4f979f9` |
-| Descriptor latency | at most 600 cycles at 8 lanes | 549 cycles | W04, `4f979f9` |
-| Setup, func and bist | no negative slack | SS +21.0 ps, TT +108.8, FF +160.3 | W04, `4f979f9` |
-| Setup, shift | no negative slack | SS +449.8 ps, TT +525.5, FF +565.0 | W04, `4f979f9` |
-| Hold, every mode | no negative slack (own target 5 ps at FF) | SS +20.3 ps, TT +12.9, FF +6.9 | W04, `4f979f9` |
-| Clock offset of each port register from the mean arrival, func and bist | at most 33.3 ps each | worst 13.9 ps at SS (`u_allocator.gen_free_entry[2].fields[25]`), 0 of 1,712 over | W04, `4f979f9` |
-| The same in shift, which sign-off's `port_skew_ns` figure reports as the largest of all modes | at most 250 ps each | 30.0 ps at SS (a bitmap read register), 0 of 16,153 over | W04, `4f979f9` |
-| Clock slew at typical | at most 60 ps | 32.3 ps | W04, `4f979f9` |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over | W04, `4f979f9` |
-| Static IR drop at full-load power | at most 2.4% per rail | VDD 1.39% (9.8 mV), VSS 1.11% (7.8 mV), estimate | W04, `4f979f9` |
-| Full-load power, TT | none | 36.22 mW, of which 15.66 mW macros (estimate) | W04, `4f979f9` |
-| Idle standard-cell power against full load | at most 15% | 13.4% (2.76 of 20.55 mW) | W04, `4f979f9` |
-| Quarter-load standard-cell power against full load | at most 40% | 35.5% (7.30 of 20.55 mW) | W04, `4f979f9` |
-| SLVT share of cells | at most 28% | 6.63% of 75,112 cells | W04, `4f979f9` |
-| DRC | no rule beyond a stock block's | 0 violations on the 65 of 325 windows that W04 drew; 0 on 218 of 325 with seven further seeds | W04, `4f979f9`; D01 |
-| LVS | clean | 7 of 7 items | W04, `4f979f9` |
-| Routing | no open, short or router violation | 0 | W04, `4f979f9` |
-| Equivalence, sign-off's checks | pass | equiv 6 of 6 (ECO netlist against the patched RTL's synthesis), rtl 6 of 6 (against the patched RTL) | W04, `4f979f9` |
-| Equivalence of the routed netlist and the patched RTL | proved, with every x of the RTL free | proved by the equivalence tool (`golden_x: free`) | W04, `4f979f9` |
-| Frozen since release 1.0's routed database | ports, pins, pin order, outline, clock tree, placement | 0 changes; the 411 removed cells listed | W04, `4f979f9` |
-| ECO size | set from the patch: at most 634 added, 411 removed, 0 moved, 0 resized, 4,308 nets rerouted | 605 added, 411 removed, 0 moved, 0 resized, 1,737 nets rerouted | W04, `4f979f9` |
-| Line and branch coverage | at least 90% | 98.6% and 98.7% | W04, `4f979f9` |
-| Mutants caught, all and control | at least 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | W04, `4f979f9` |
-| Scan | 16 chains through every `clk` register | 16 chains of 1,009 or 1,010 flops, 16,153 in all, shifted clean | W04, `4f979f9` |
-| Memory BIST on the routed netlist | every macro passes | 26 of 26; a stuck bit fails exactly its macro | W04, `4f979f9` |
-| Reset, four-state, RTL and netlist | no unknown control output | 451 checks each, 0 errors | W04, `4f979f9` |
-| Die area | 29,570 to 29,575 um2 | 29,572 um2 | W04, `4f979f9` |
-| Placed cells | about 76,000 | 75,112 (69.4% utilization) | W04, `4f979f9` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed |
+| Core clock, func and bist | 606 ps for 2.0, 666 ps for 1.1 | 606 ps | 666 ps |
+| Throughput, page interval x lanes | at most 4096 | 512 x 8 = 4096 | 512 x 8 = 4096 |
+| Descriptor latency | at most 600 cycles at 8 lanes | 549 cycles | 549 cycles |
+| Setup, func and bist | no negative slack | SS +10.3 ps, TT +80.8, FF +119.1 | SS +21.0 ps, TT +108.8, FF +160.3 |
+| Setup, shift | no negative slack | SS +382.3 ps, TT +460.7, FF +501.6 | SS +449.8 ps, TT +525.5, FF +565.0 |
+| Hold, every mode | no negative slack (own target 5 ps at FF) | SS +24.1 ps, TT +15.5, FF +8.2 | SS +20.3 ps, TT +12.9, FF +6.9 |
+| Clock offset of each port register from the mean arrival, func and bist | 5% of the period: at most 30.3 ps (2.0), 33.3 ps (1.1) | worst 17.0 ps at SS (`u_allocator.gen_free_entry[0].fields[23]`), 0 of 1,712 over | worst 13.9 ps at SS, 0 of 1,712 over |
+| The same in shift, sign-off's `port_skew_ns` | at most 250 ps each | 17.0 ps at SS, 0 of 16,153 over | 30.0 ps at SS, 0 of 16,153 over |
+| Clock slew at typical | at most 60 ps | 27.2 ps | 32.3 ps |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over | 0 pins over |
+| Static IR drop at full-load power | at most 2.4% per rail | VDD 1.64% (11.5 mV), VSS 1.23% (8.6 mV), estimate | VDD 1.39% (9.8 mV), VSS 1.11% (7.8 mV), estimate |
+| Full-load power, TT | none | 40.27 mW, of which 17.15 mW macros (estimate) | 36.22 mW, of which 15.66 mW macros (estimate) |
+| Idle standard-cell power against full load | at most 15% | **15.8%** (3.66 of 23.12 mW): missed, listed in signoff/pending | 13.4% (2.76 of 20.55 mW) |
+| Quarter-load standard-cell power against full load | at most 40% | 37.3% (8.62 of 23.12 mW) | 35.5% (7.30 of 20.55 mW) |
+| Macro power against the specified full-access estimates | 2.2, 1.76 and 2.64 mW at 1.65 GHz; 2.0, 1.6, 2.4 at 1.5 GHz | every macro within its estimate; hash tables 1.750 mW at 99.4% access | every macro within its estimate |
+| SLVT share of cells | at most 28% | 9.97% of 74,943 cells | 6.63% of 75,112 cells |
+| DRC | no rule beyond a stock block's | 0 on the 65 of 325 windows that W05 drew; 0 on 148 of 325 with two further seeds (D02) | 0 on 65 of 325 windows; 0 on 218 of 325 with seven further seeds (D01) |
+| LVS | clean | 7 of 7 items | 7 of 7 items |
+| Routing | no open, short or router violation | 0 | 0 |
+| Equivalence, sign-off's checks | pass | equiv 6 of 6, rtl 6 of 6 (16,261 registers' next states) | equiv 6 of 6, rtl 6 of 6 |
+| Equivalence of the routed netlist and the RTL | proved, every x of the RTL free (`golden_x: free`, never `dont_care`) | proved in two steps, the clones merged and then proved apart (record E20), exit 0 and exit 0 | proved |
+| Frozen against release 1.1's final layout | ports, pins, pin order, outline | 0 changes | (1.1 against 1.0: also clock tree and placement) 0 changes, 411 removed cells listed |
+| Abstract pins against release 1.1's | the same names, order, directions, layers and shapes | 771 pins and 844 shapes compared, 0 differences (`scripts/compare_lef_pins.py` on the W05 abstract) | \- |
+| Line and branch coverage | at least 90% | 98.6% and 98.7% | 98.6% and 98.7% |
+| Mutants caught, all and control | at least 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | 90% (27 of 30) and 85% (17 of 20) |
+| Scan | 16 chains through every `clk` register | 16 chains of 1,009 or 1,010 flops, 16,153 in all, shifted clean | 16 chains, 16,153 flops, shifted clean |
+| Memory BIST on the routed netlist | every macro passes | 26 of 26; a stuck bit fails exactly its macro | 26 of 26; a stuck bit fails exactly its macro |
+| Reset, four-state, RTL and netlist | no unknown control output | 451 checks each, 0 errors | 451 checks each, 0 errors |
+| Die area, width and height | 29,570 to 29,575 um2; 240.190 to 240.194 um; 123.118 to 123.122 um | 29,572 um2, 240.192 x 123.120 um | 29,572 um2 |
+| Placed cells | about 76,000 | 74,943 (69.4% utilization) | 75,112 (69.4% utilization) |
 
 Figures that rest on the macros' power and timing views are estimates,
 because the kit's SRAM models are abstract: the macros have typical timing
@@ -62,86 +67,132 @@ views only, and their power is the specified per-access estimate.
 
 ## Status
 
-Release 1.1 is **signed off**: `make signoff` from a clean checkout of
-commit `4f979f9` ended in SIGNOFF PASS on the configuration of release 1.1
-(run W04), and every one of the project's own checks passed in the same make.
-The pending list [signoff/pending](signoff/pending) holds no row of the
-sign-off command's checks. Its one row is the project's own open check, the
-equivalence of the six surviving mutants (below). Not applicable
-in that run were the lock (the clean checkout had no lock folder beside it;
-CI compares it on every landing), antenna (the kit has no antenna rules),
-levels and faults (none configured), and record (the run wrote release 1.1's
-rows of [runs/signoff.csv](runs/signoff.csv), beside release 1.0's, which
-later runs are held to).
+Release 2.0, the 1650 MHz grade, is **not released**. `make signoff` from a
+clean checkout of commit `7746ae8` ended in SIGNOFF PASS on the grade's
+configuration (run W05, 28 checks passed), and every one of the project's
+own checks passed in the same make but one: idle standard-cell power is 15.8%
+of full load, over the 15% limit, so that make ended with an error. The
+release run (`signoff run --release`) on commit `399e4ff`, which adds W05's
+recorded figures, also ended in SIGNOFF PASS, 29 checks passed, with every
+figure within the record's bounds (27 of 27) and the release bars applied
+(run R03). The sign-off command thus passes the grade; the project's own
+idle-power check does not. The idle miss stands in
+[signoff/pending](signoff/pending) with its figure and cause. Releases 1.1 and
+1.0 stay signed off as below, and both still build: W05 rebuilt them from its
+clean checkout, and their final DEFs have the md5 that W04 recorded
+(`1183c42b...` and `3c784225...`).
 
-The release run (`signoff run --release`) on commit `0a45f83`, which adds
-W04's recorded figures to `4f979f9` and builds the same layout, also ended in
-SIGNOFF PASS, 30 checks passed, with every figure within the record's bounds
-(27 of 27) and the release bars applied (run R02).
+The idle miss comes from the clock tree (record [W05](runs/whole_w05.rst)).
+The grade's always-running tree has 259 buffers, 2.41 mW at idle, where
+release 1.1's has 119 and 1.68 mW. The tree builder balances the branches of
+the split clock gates (below) against the rest with chains of small buffers
+(99 BUFx4 that each drive one buffer, most of them in front of ungated
+registers), which run in every cycle. On the same placement, the tree right after it is built has 120
+buffers with no split gates, 180 with gates of up to 32 registers in regular
+threshold, and 259 in SLVT, as laid out. In trial G05, gates of up to 64
+registers gave a tree of 128 buffers and idle power of 14.0% (3.16 of 22.56
+mW), with setup +4.7 ps at SS and hold +7.5 ps at FF in sign-off's slack
+check. The grade's settings split the gates that way from commit `3f0fb17`
+on, so the layout that `make` builds now is G05's, which has not had a whole
+sign-off run or its own checks yet; the figures above are W05's.
 
-Release 1.1 is release 1.0's routed layout changed by a functional ECO
-(record [X01 to X05](runs/eco_x01.rst)). The change gives every value of the
-descriptor queue's pointers a defined outcome, as the interface
-specification (section Reset, Descriptor queue pointers) states: the 1.0 RTL
-loaded an undefined head from read pointer 3, which only an unreset state
-reaches. The change is the patch [eco/egress_read_pointer.patch](eco/egress_read_pointer.patch),
-which `make` applies to a copy of the frozen RTL. Its bench
-[eco/egress_pointer_tb.sv](eco/egress_pointer_tb.sv) forces the pointers to 3
-and fails on the 1.0 RTL (12 of 4,687 checks miss, the head reads x) and
-passes on the patched copy (`make eco-test`). `make` still builds the 1.0
-database first, and the ECO stage starts from it: the 1.0 DEF that W04 built
-at `4f979f9` is byte for byte the one that W03 built at `3506318` and R01
-used at `3120db7`.
+The grade is release 1.1's function, closed at 606 ps by implementation
+alone (records [B01](runs/baseline_b01.rst) and [G01 to G04](runs/grade_g01.rst)).
+Release 1.1's layout, timed at 606 ps, missed setup at SS by 39.0 ps on
+299 endpoints spread over every unit. Synthesis at the grade's period,
+placement, the tree and repair closed every register path. What remained
+were the enables of the egress queue's and ingress order entries' clock gates,
+which `desc_ready` and the ingress handshake reach late in the cycle while
+each gate's own clock pin sat some 180 ps ahead of its 90 to 128 registers.
+In W05 those gates are split into 28 SLVT gates of up to 32 registers each
+(16 of up to 64 from `3f0fb17` on). No RTL
+patch was needed, so `eco/grade_1650/` holds none, and the bench is the
+locked one, unchanged.
+
+The equivalence tool pairs no register behind a clone with the RTL, so the
+check proves the netlist with the clones merged into their gates against the
+RTL, and the laid-out netlist against the merged one register by register
+(record [E20](runs/equiv_e20.rst)). The second proof is seen to refuse a
+clone whose enable is tied elsewhere (`make equiv-clones-selftest`).
+
+CI builds and checks the grade: its flow through detailed routing with the
+router and slack checks against the pending list, its early run, the ECO
+stage, its netlist checks and equivalence. The released layout flows no
+longer run in CI. `make check-released` holds their inputs (RTL, patch,
+constraints, layout scripts and their settings) by content against
+[released_files.sha256](released_files.sha256), generated by
+`scripts/check_released.py`.
 
 What is not checked or stays weak:
 
-- DRC: the deck samples windows. W04 and seven further seeds put
-  218 of the die's 325 windows through it on release 1.1's GDS
-  (record D01); the other 107 have not been through the deck.
+- Idle power of release 2.0 misses its limit (15.8% against 15%), as above.
+  It is the one target open, and one attempt has been made at it so far.
+- DRC: the deck samples windows. W05 drew 65 of the grade's 325, and
+  two further seeds put 148 of 325 through it (record D02); the other windows of the grade's GDS have not been through
+  the deck. Release 1.1's GDS had 218 of 325 (record D01).
 - Drop and power rest on the macros' specified per-access power, and macro
   timing on typical views with a 10% derate: they are estimates.
-- Hold at FF has 6.9 ps in hand, at port registers whose inputs count from
-  the mean clock arrival; the chip's own input timing must keep to the
-  interface's minimum delays.
-- Six mutants of the default draw survive (3, 6 and 28 over all modules, 96,
-  101 and 107 in control logic). They are argued equivalent in record M01,
-  but the equivalence tool decided none of them from reset (record M02), and
-  no test that could kill one was found. `make mutant-equiv` tries them
-  again, and their row in signoff/pending keeps them open.
-- The new branch of release 1.1 (read pointer 3) is not reached by the
-  block's bench, only by the unit bench that forces it, so it counts among
-  the 7 uncovered branches of W04.
-- A pointer value of 3 from a scan load or an upset now gives a defined head,
-  but the queue's count and pointers stay out of step until the next core
-  reset, as the interface specification states.
+- Setup at SS has 10.3 ps in hand at 606 ps and hold at FF 8.2 ps, at
+  port registers whose inputs count from the mean clock arrival. The chip's
+  own input timing must keep to the interface's minimum delays. No faster
+  clock was tried.
+- The grade's equivalence rests on two proofs (record E20). The second takes
+  the clones to power up alike and each clock gate as the enable of its
+  registers, so glitches through the gates are not judged, as
+  `control_rule: off` already leaves them unjudged for every release. Its
+  fault run takes about 8 minutes and runs with the own checks, not in CI.
+- Six mutants of the default draw survive on the grade's RTL as on release
+  1.1's (3, 6 and 28 over all modules, 96, 101 and 107 in control logic).
+  They are argued equivalent in record M01, but the equivalence tool decided
+  none of them from reset (record M02), and no test that could kill one was
+  found. `make mutant-equiv` tries them again, and their row in
+  signoff/pending keeps them open.
+- Release 1.1's new branch (read pointer 3) is reached only by the unit bench
+  that forces it, not by the block's bench, so it counts among the uncovered
+  branches.
+- A pointer value of 3 from a scan load or an upset gives a defined head, but
+  the queue's count and pointers stay out of step until the next core reset,
+  as the interface specification states.
+- The released layout flows no longer run in CI; their inputs are held by
+  content there. Release 1.1's configuration was run in part at this release
+  (record Q02: rebuilt, design, frozen, slack, sdc, constrained and record
+  passed), and the whole of `make signoff-1.1` and `make signoff-1.0` was not
+  run again.
+- W05's first sign-off step was refused, because workers of a stopped earlier
+  run had written into its output folder. `make signoff` was run again in the
+  same clean checkout, where every stage was found up to date by content, and
+  its figures are those of the second run (record W05).
+- The ECO stage can repair setup on the routed wires (`FLOW_ECO_SETUP_MARGIN`),
+  an option added while closing the grade that no release uses.
 - The GDS files of two streams of one DEF differ in their date stamps, so
-  they are compared by content (record D01), not by checksum.
-- Release 1.0's configuration, now sharing its settings with 1.1's through
-  an included file, was run in part on the 1.0 layout at this release:
-  design, slack and record passed (setup +19.3 ps, hold +6.4 ps, as in W03).
-  `make signoff-1.0` was not run whole again.
-- The review of the code found duplicates that wait for a reason to reopen
-  the frozen RTL: the allocator's two bitmap instances in a generate block
-  with a branch each, the two register-file wrappers and their two models,
-  and same-shape blocks in the testbench.
+  they are compared by content, not by checksum.
+- The grade's crossings constraints repeat the released file with the period
+  as a variable, because the released constraints stay byte for byte. The
+  review of the code found duplicates that wait for a reason to reopen the
+  frozen RTL: the allocator's two bitmap instances in a generate block with a
+  branch each, the two register-file wrappers and their two models, and
+  same-shape blocks in the testbench, which is now locked.
 
 ## Releases
 
 | Release | Commit | Verdict | Closed | Open |
 |---|---|---|---|---|
-| 1.1 | `0a45f83` | SIGNOFF PASS from `make signoff` on a clean checkout of `4f979f9` (W04, the same layout), and from `signoff run --release` on `0a45f83` (R02) | the pointer outcome defined and proved (ECO, equivalence with every x free), mutant 18 caught, the GDS outline, DRC on 218 of 325 windows, the skew figures given with their own limits, and everything 1.0 closed | the items under Status above: DRC on the windows that no seed drew, estimates that rest on the SRAM models, six mutants undecided |
+| 2.0 | not released (candidate `399e4ff`) | SIGNOFF PASS from `make signoff` on a clean checkout of `7746ae8` (W05); the own idle-power check fails (15.8%, limit 15%); `signoff run --release` on `399e4ff`: SIGNOFF PASS, 29 passed (R03) | every check of the sign-off command at 606 ps in release 1.1's outline and pins, by implementation alone (clock gates split and in SLVT), the equivalence with the split gates, the macro power views and check at the grade's estimates, the other own checks | idle power ratio, and the items under Status above |
+| 1.1 | `0a45f83` | SIGNOFF PASS from `make signoff` on a clean checkout of `4f979f9` (W04, the same layout), and from `signoff run --release` on `0a45f83` (R02) | the pointer outcome defined and proved (ECO, equivalence with every x free), mutant 18 caught, the GDS outline, DRC on 218 of 325 windows, the skew figures given with their own limits, and everything 1.0 closed | DRC on the windows that no seed drew, estimates that rest on the SRAM models, six mutants undecided |
 | 1.0 | `3120db7` | SIGNOFF PASS from `make signoff` on a clean checkout of `3506318` (W03, the same layout), and from `signoff run --release` on `3120db7` (R01) | every check of the sign-off command, the own checks (reset, scan shift, memory BIST on the netlist, SLVT share, floorplan, equivalence of the routed netlist), the three power reports | DRC on the windows the deck did not sample, estimates that rest on the SRAM models, no outline layer in the GDS, the egress read past the end from an unreset state (equivalence with that x as don't care), seven surviving mutants |
 
 ## Design and documents
 
-The specification is [doc/plan.rst](doc/plan.rst), what is seen at the ports
-and registers is [doc/interface.rst](doc/interface.rst), the review of the plan
-is [doc/design_review.rst](doc/design_review.rst), and what the chip team needs
-to place, power, clock and test the block is
-[doc/integration.rst](doc/integration.rst). The RTL is frozen at commit
-`9b717bf`; release 1.1's change to it is the patch in [eco/](eco/). The
-outline is a core of 236.736 x 118.800 um in a die of 240.192 x 123.120 um
-(29,572 um2).
+The specification is [doc/plan.rst](doc/plan.rst), with the 1650 MHz grade in
+its last section, what is seen at the ports and registers is
+[doc/interface.rst](doc/interface.rst), the review of the plan and of the
+grade is [doc/design_review.rst](doc/design_review.rst), and what the chip
+team needs to place, power, clock and test the block is
+[doc/integration.rst](doc/integration.rst), whose last section gives what the
+grade changes. The RTL is frozen at commit `9b717bf`; release 1.1's change to
+it is the patch in [eco/](eco/), which the grade takes as well. The outline is
+a core of 236.736 x 118.800 um in a die of 240.192 x 123.120 um (29,572 um2),
+the same for every release.
 
 The block is flat and has one level, so flat timing across a hierarchy does
 not arise. Everything that names the synthesis, layout, simulation and
@@ -155,21 +206,25 @@ KLayout and its Python module, Verilator, Python 3 with pytest, `patch`, and
 the `signoff` command, which is the project's sign-off. Only a `signoff run`
 that ends in SIGNOFF PASS signs the block off.
 
-    make                # synthesis, floorplan and placement, then the floorplan check
+    make grade-layout   # release 2.0: synthesis at 606 ps, floorplan, placement, tree, routing, ECO stage, GDS
+    make grade-views    # release 2.0's hand-off views in build/grade/views
+    make grade-gap      # failing endpoints at 606 ps by unit and path class (release 1.1's layout by default)
     make views gds      # release 1.0: routing, the ECO stage, the GDS and the hand-off views
     make eco-test       # the bench of release 1.1's change, on the 1.0 RTL (must fail) and the patched copy
     make eco-views      # release 1.1: the functional ECO on 1.0's routed database, its GDS and hand-off views
     make unit           # unit benches
-    make function       # sign-off's function checks on the patched RTL
+    make function       # sign-off's function checks on the grade's RTL, every bench run at 606 ps
     make bist-netlist   # memory BIST through the TAP on the final netlist
-    make power-reports  # full, idle and quarter-load power and their ratios
-    make picture        # the three layout pictures in doc/
+    make power-reports  # full, idle and quarter-load power, their ratios and the macro power check
+    make picture        # the layout pictures in doc/
+    make check-released # the released inputs by content against released_files.sha256
     make mutant-equiv   # equivalence of the surviving mutants, open in signoff/pending while undecided
-    make signoff        # release 1.1 from a clean checkout: the whole sign-off run and the own checks
-    make signoff-1.0    # the same for release 1.0, on its own configuration
+    make signoff        # release 2.0 from a clean checkout: the whole sign-off run and the own checks
+    make signoff-1.1    # the same for release 1.1, on its own configuration
+    make signoff-1.0    # the same for release 1.0
 
-The checks judge release 1.1 unless `RELEASE=1.0` is given. The test command,
-which CI runs on every landing:
+The checks judge release 2.0 unless `RELEASE=1.1` or `RELEASE=1.0` is given.
+The test command, which CI runs on every landing:
 
     make ci
 
