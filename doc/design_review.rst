@@ -185,7 +185,7 @@ faults against the budgets and at mode changes.
      - The table gives net figures, and the loop's depth is read against them
        before SLVT is relied on.
      - The grade's baseline run, release 1.1's layout timed at 606 ps (record
-       ``baseline``), whose path report gives the loop's depth against the
+       B01), whose path report gives the loop's depth against the
        325 ps.
    * - G4
      - A die of 250.0 x 118.29 um has the same area, so it passes the area
