@@ -538,3 +538,14 @@ something are beside this table.
      - 74,943
      - 19,272
      - ``whole_w05.rst``
+   * - C05
+     - 3f0fb17
+     - CI (.ci/run, clean clone, empty HOME) on the grade's G05 layout (final DEF md5 b5a54220, G05's), route stage figures: passed in 25 min, equivalence with 8 clones exit 0
+     - +4.3
+     - 0
+     - +7.7
+     - \-
+     - 0
+     - 75,322
+     - \-
+     - ``grade_g01.rst``
