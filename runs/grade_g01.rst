@@ -221,7 +221,11 @@ them; the quarter-load run was not made for G05. The enable paths close with
 less in hand: the worst path at the tree stage was the head gate's first
 clone at -11.0 ps, which the repair on global routes closed.
 
-The grade's settings now split the gates into up to 64 registers. This
-layout has had no whole sign-off run yet, nor its own checks: W05's figures
-stay those of the layout of 7746ae8.
+The grade's settings now split the gates into up to 64 registers (3f0fb17).
+A clean-clone CI run at that commit (C05) built the same layout (final DEF
+md5 ``b5a54220...``, G05's) and passed in 25 minutes, with the flow's router
+and slack checks, the early run, the netlist checks and the equivalence (8
+clones merged, both proofs exit 0). This layout has had no whole sign-off run
+yet, no DRC and no quarter-load run: W05's figures stay those of the layout
+of 7746ae8.
 
