@@ -62,7 +62,7 @@ G01: the first synthesis stopped short
 The first synthesis read none of the released port and clock files that the
 grade's constraints source from the folder above their own: the synthesis
 tool reads only from the constraint file's folder unless told more
-(``SDC-002 ... no such file in the folders that may be read``). It timed only
+(its message is in ``tools/README.rst``). It timed only
 ``rst_n`` and gave a netlist that placement started at -1,636 ps. The
 synthesis script now takes further folders from ``SYNTH_SDC_DIRS``, which the
 grade sets and the released flows leave unset; their netlists rebuilt with it

@@ -50,7 +50,7 @@ that run. The records of the runs are in [runs/](runs/table.rst).
 | LVS | clean | 7 of 7 items | 7 of 7 items |
 | Routing | no open, short or router violation | 0 | 0 |
 | Equivalence, sign-off's checks | pass | equiv 6 of 6, rtl 6 of 6 (16,261 registers' next states) | equiv 6 of 6, rtl 6 of 6 |
-| Equivalence of the routed netlist and the RTL | proved, every x of the RTL free (`golden_x: free`, never `dont_care`) | proved in two steps, the clones merged and then proved apart (record E20), exit 0 and exit 0 | proved |
+| Equivalence of the routed netlist and the RTL | proved, every x of the RTL free, never taken as don't care | proved in two steps, the clones merged and then proved apart (record E20), exit 0 and exit 0 | proved |
 | Frozen against release 1.1's final layout | ports, pins, pin order, outline | 0 changes | (1.1 against 1.0: also clock tree and placement) 0 changes, 411 removed cells listed |
 | Abstract pins against release 1.1's | the same names, order, directions, layers and shapes | 771 pins and 844 shapes compared, 0 differences (`scripts/compare_lef_pins.py` on the W05 abstract) | \- |
 | Line and branch coverage | at least 90% | 98.6% and 98.7% | 98.6% and 98.7% |
