@@ -215,6 +215,17 @@ THREADS=8``) and judged by sign-off's slack and power checks:
      - 0
      - 0
 
+From the reports (``--out build/signoff-slack``, ``signoff-full``,
+``signoff-idle`` in the trial's clone):
+
+.. code-block:: text
+
+   PASS  slack        69 of 69 items passed, 648 s
+   figures: period_ns=0.606 setup_slack_ns=0.004691 hold_slack_ns=0.007486
+   total: 39.71 mW on the run test=workload,period_ns=0.606, mode func, corner TT
+   total: 4.457 mW on the run test=idle,period_ns=0.606, mode func, corner TT
+   power_ratios: idle    cells    3.157 mW,  14.0% of full load 22.563 mW, limit 15%: PASS
+
 The idle figures come from sign-off's power check on the idle run with its
 window (``-D power_run=test=idle,period_ns=0.606``), as the power reports take
 them; the quarter-load run was not made for G05. The enable paths close with

@@ -549,3 +549,25 @@ something are beside this table.
      - 75,322
      - \-
      - ``grade_g01.rst``
+   * - W05 (first start)
+     - 8db03e4
+     - make signoff from a clean checkout, stopped during the sign-off run once T03 showed the power run unnamed; its workers wrote into the next clone's folder, whose first sign-off step was refused (record W05)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``whole_w05.rst``
+   * - K01
+     - 399e4ff
+     - the tree stage alone on W05's placement, six gate splits: 120 to 259 buffers in the always-running tree (record W05); decided G05
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``whole_w05.rst``

@@ -11,8 +11,9 @@ in release 1.1's outline and pins.
 
 ![Final layout of the 1650 MHz grade: eight lane columns of three macros each, the two bitmap macros at the north end of the spine](doc/layout_1650.png)
 
-The picture shows the final layout of the 1650 MHz grade as run W05 built it
-at commit `7746ae8` (gates split to 32 registers), cells coloured by unit, with the macros and the M9 supply straps, and
+The picture shows the final layout of the 1650 MHz grade that `make` builds
+now (trial G05, gates split to 64 registers; the same final DEF as CI run C05
+at `3f0fb17`), cells coloured by unit, with the macros and the M9 supply straps, and
 [doc/layout_1650_m7.png](doc/layout_1650_m7.png) its M7 layer alone, where
 the reserved tracks stay free. Release 1.1's layout (X05) is in
 [doc/layout.png](doc/layout.png), [doc/layout_m7.png](doc/layout_m7.png) and
