@@ -18,6 +18,32 @@ lib_dir=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}/lib/NLDM
 # LIBRARIES
 source tools/equiv_libraries.sh
 
+# JOB FILES
+# The lines that every job shares: its two designs with the macro boxes and the libraries first, the report,
+# log and budgets last.
+job_head() {
+  echo "input_paths:"
+  echo "  - [$1]"
+  echo "  - [$2]"
+  echo "verilog_design1_top: 'format_selector'"
+  echo "verilog_design2_top: 'format_selector'"
+  printf "liberty_files: ["; printf "'%s', " "${libs[@]}" | sed 's/, $//'; echo "]"
+}
+job_tail() {
+  echo "report_json: 'report.json'"
+  echo "log_file: 'eqcheck.log'"
+  echo "budget_wall_s: ${EQUIV_BUDGET:-900}"
+  echo "threads: ${EQUIV_THREADS:-4}"
+}
+
+# Runs the job in folder $1 and prints its verdict; the tool's exit status is returned.
+run_job() {
+  (cd "$1" && rm -f report.json && eqcheck --config job.yaml > eqcheck.out 2>&1)
+  local status=$?
+  tail -3 "$1/eqcheck.out"
+  return $status
+}
+
 # REFERENCE
 # DESIGN_JSON names the description whose RTL files are the reference (design.json by default).
 sources=$(python3 scripts/design_files.py "${DESIGN_JSON:-design.json}" files | sed "s|^|$root/|")
@@ -64,8 +90,9 @@ PY
 # each clone merged back into its gate (its gated clock joined to the gate's, the clone removed) is proved
 # against the RTL as above, and the netlist as laid out is proved against the merged one with registers
 # paired by name, the clones taken as copies of their gates and each gate as the enable of its registers, so
-# every clone's enable cone is compared. eqcheck pairs no register behind a clone with the RTL directly. EQUIV_CLONE_FAULT=1 ties one clone's enable to its scan enable in the laid-out copy,
-# which the second proof must refuse.
+# every clone's enable cone is compared. eqcheck pairs no register behind a clone with the RTL directly.
+# EQUIV_CLONE_FAULT=1 ties one clone's enable to its scan enable in the laid-out copy, which the second proof
+# must refuse.
 if [ -n "${EQUIV_CLONED_GATES:-}" ]; then
   mkdir -p "$out/clones/in"
   cp "$out/in/ref.v.boxes" "$out/clones/in/boxes"
@@ -100,25 +127,16 @@ print(f"equiv: {len(clones)} clock gate clones merged into {len({re.sub(r'_clone
 PY
   cp "$out/clones/in/golden.v" "$out/in/net.v"
   {
-    echo "input_paths:"
-    echo "  - ['in/golden.v', 'in/boxes']"
-    echo "  - ['in/candidate.v', 'in/boxes']"
-    echo "verilog_design1_top: 'format_selector'"
-    echo "verilog_design2_top: 'format_selector'"
-    printf "liberty_files: ["; printf "'%s', " "${libs[@]}" | sed 's/, $//'; echo "]"
+    job_head "'in/golden.v', 'in/boxes'" "'in/candidate.v', 'in/boxes'"
     echo "registers: paired"
     echo "cloned_gates: $EQUIV_CLONED_GATES"
     echo "clock_gates: as_enables"
     echo "clock: ['clk', 'tck']"
     echo "control_rule: off"
-    echo "report_json: 'report.json'"
-    echo "log_file: 'eqcheck.log'"
-    echo "budget_wall_s: ${EQUIV_BUDGET:-900}"
-    echo "threads: ${EQUIV_THREADS:-4}"
+    job_tail
   } > "$out/clones/job.yaml"
-  (cd "$out/clones" && rm -f report.json && eqcheck --config job.yaml > eqcheck.out 2>&1)
+  run_job "$out/clones"
   status=$?
-  tail -3 "$out/clones/eqcheck.out"
   echo "equiv: clones against the merged netlist, eqcheck exit $status"
   [ "$status" -eq 0 ] || exit "$status"
   [ "${EQUIV_CLONE_FAULT:-0}" != 1 ] || exit 0
@@ -129,12 +147,7 @@ fi
 # netlist must act as the RTL from any power-up state. Only scan_en is held, and test_mode is
 # compared as a functional input.
 {
-  echo "input_paths:"
-  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-  echo "  - ['in/net.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: 'format_selector'"
-  echo "verilog_design2_top: 'format_selector'"
-  printf "liberty_files: ["; printf "'%s', " "${libs[@]}" | sed 's/, $//'; echo "]"
+  job_head "'in/ref.v', 'in/ref.v.boxes'" "'in/net.v', 'in/ref.v.boxes'"
   echo "mode: replace"
   echo "golden_x: $golden_x"
   echo "coarse_cells: true"
@@ -142,16 +155,10 @@ fi
   echo "control_rule: off"
   echo "constants: {scan_en: 0}"
   echo "hints: ['$stages']"
-  echo "report_json: 'report.json'"
-  echo "log_file: 'eqcheck.log'"
-  echo "budget_wall_s: ${EQUIV_BUDGET:-900}"
-  echo "threads: ${EQUIV_THREADS:-4}"
+  job_tail
 } > "$out/job.yaml"
 
-cd "$out"
-rm -f report.json
-eqcheck --config job.yaml > eqcheck.out 2>&1
+run_job "$out"
 status=$?
-tail -3 eqcheck.out
 echo "equiv: eqcheck exit $status"
 exit $status
