@@ -59,18 +59,18 @@ format_selector_1650,bench_quarter_end_ns,12690.5
 format_selector_1650,bench_quarter_start_ns,279.7
 format_selector_1650,bench_workload_end_ns,15163.3
 format_selector_1650,bench_workload_start_ns,2154.3
-format_selector_1650,cell_area_um2,11501.1
+format_selector_1650,cell_area_um2,11547.2
 format_selector_1650,core_area_um2,28124.2
 format_selector_1650,die_area_um2,29572.4
 format_selector_1650,excepted_endpoints,186
 format_selector_1650,exceptions,13
-format_selector_1650,hold_slack_ns,0.00819
+format_selector_1650,hold_slack_ns,0.007486
 format_selector_1650,latency_excess_times_lanes,3688
 format_selector_1650,max_delays_ns,0.606
 format_selector_1650,page_interval_times_lanes,4096
 format_selector_1650,period_ns,0.606
-format_selector_1650,power_mw,40.2683
-format_selector_1650,setup_slack_ns,0.010307
+format_selector_1650,power_mw,39.7097
+format_selector_1650,setup_slack_ns,0.004691
 format_selector_1650,synth_cells,55831
-format_selector_1650,timed_endpoints,119111
-format_selector_1650,wire_length_um,491705
+format_selector_1650,timed_endpoints,119063
+format_selector_1650,wire_length_um,498395

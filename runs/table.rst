@@ -571,3 +571,14 @@ something are beside this table.
      - \-
      - \-
      - ``whole_w05.rst``
+   * - W06
+     - 9384d34
+     - make signoff --record from a clean checkout, G05 layout: SIGNOFF PASS, 28 passed; own checks and power ratios pass (idle 14.0%, quarter 35.9%); exit 0
+     - +4.7
+     - 0
+     - +7.5
+     - \-
+     - 0
+     - 75,322
+     - \-
+     - ``whole_w06.rst``

@@ -22,45 +22,45 @@ changed. `make picture` draws those of the release that the checks judge.
 
 ## Targets
 
-Release 2.0's figures come from the whole sign-off run W05, made by
-`make signoff` from a clean checkout of commit `7746ae8`, and from the
-project's own checks in that same make. Release 1.1's come from W04, made the
+Release 2.0's figures come from the whole sign-off run W06, made by
+`make signoff` from a clean checkout of commit `9384d34`, and from the
+project's own checks in that same make (exit 0). Release 1.1's come from W04, made the
 same way at `4f979f9`. A cell that names another run took its figure from
 that run. The records of the runs are in [runs/](runs/table.rst).
 
-| Target | Limit | Release 2.0, 1650 MHz (W05, `7746ae8`) | Release 1.1, 1500 MHz (W04, `4f979f9`) |
+| Target | Limit | Release 2.0, 1650 MHz (W06, `9384d34`) | Release 1.1, 1500 MHz (W04, `4f979f9`) |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed |
 | Core clock, func and bist | 606 ps for 2.0, 666 ps for 1.1 | 606 ps | 666 ps |
 | Throughput, page interval x lanes | at most 4096 | 512 x 8 = 4096 | 512 x 8 = 4096 |
 | Descriptor latency | at most 600 cycles at 8 lanes | 549 cycles | 549 cycles |
-| Setup, func and bist | no negative slack | SS +10.3 ps, TT +80.8, FF +119.1 | SS +21.0 ps, TT +108.8, FF +160.3 |
-| Setup, shift | no negative slack | SS +382.3 ps, TT +460.7, FF +501.6 | SS +449.8 ps, TT +525.5, FF +565.0 |
-| Hold, every mode | no negative slack (own target 5 ps at FF) | SS +24.1 ps, TT +15.5, FF +8.2 | SS +20.3 ps, TT +12.9, FF +6.9 |
-| Clock offset of each port register from the mean arrival, func and bist | 5% of the period: at most 30.3 ps (2.0), 33.3 ps (1.1) | worst 17.0 ps at SS (`u_allocator.gen_free_entry[0].fields[23]`), 0 of 1,712 over | worst 13.9 ps at SS, 0 of 1,712 over |
-| The same in shift, sign-off's `port_skew_ns` | at most 250 ps each | 17.0 ps at SS, 0 of 16,153 over | 30.0 ps at SS, 0 of 16,153 over |
-| Clock slew at typical | at most 60 ps | 27.2 ps | 32.3 ps |
+| Setup, func and bist | no negative slack | SS +4.7 ps, TT +73.8, FF +114.8 | SS +21.0 ps, TT +108.8, FF +160.3 |
+| Setup, shift | no negative slack | SS +385.4 ps, TT +462.9, FF +503.3 | SS +449.8 ps, TT +525.5, FF +565.0 |
+| Hold, every mode | no negative slack (own target 5 ps at FF) | SS +19.1 ps, TT +13.9, FF +7.5 | SS +20.3 ps, TT +12.9, FF +6.9 |
+| Clock offset of each port register from the mean arrival, func and bist | 5% of the period: at most 30.3 ps (2.0), 33.3 ps (1.1) | worst 17.0 ps at SS in W05 (`u_allocator.gen_free_entry[0].fields[23]`), 0 of 1,712 over; not read out of W06 | worst 13.9 ps at SS, 0 of 1,712 over |
+| The same in shift, sign-off's `port_skew_ns` | at most 250 ps each | 39.1 ps at SS (W06) | 30.0 ps at SS, 0 of 16,153 over |
+| Clock slew at typical | at most 60 ps | 28.4 ps | 32.3 ps |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over | 0 pins over |
-| Static IR drop at full-load power | at most 2.4% per rail | VDD 1.64% (11.5 mV), VSS 1.23% (8.6 mV), estimate | VDD 1.39% (9.8 mV), VSS 1.11% (7.8 mV), estimate |
-| Full-load power, TT | none | 40.27 mW, of which 17.15 mW macros (estimate) | 36.22 mW, of which 15.66 mW macros (estimate) |
-| Idle standard-cell power against full load | at most 15% | **15.8%** (3.66 of 23.12 mW): missed, listed in signoff/pending | 13.4% (2.76 of 20.55 mW) |
-| Quarter-load standard-cell power against full load | at most 40% | 37.3% (8.62 of 23.12 mW) | 35.5% (7.30 of 20.55 mW) |
+| Static IR drop at full-load power | at most 2.4% per rail | worst rail 1.59% (11.1 mV), estimate | VDD 1.39% (9.8 mV), VSS 1.11% (7.8 mV), estimate |
+| Full-load power, TT | none | 39.71 mW, of which 17.15 mW macros (estimate) | 36.22 mW, of which 15.66 mW macros (estimate) |
+| Idle standard-cell power against full load | at most 15% | 14.0% (3.16 of 22.56 mW); W05's layout, gates split to 32 registers, missed with 15.8% | 13.4% (2.76 of 20.55 mW) |
+| Quarter-load standard-cell power against full load | at most 40% | 35.9% (8.10 of 22.56 mW) | 35.5% (7.30 of 20.55 mW) |
 | Macro power against the specified full-access estimates | 2.2, 1.76 and 2.64 mW at 1.65 GHz; 2.0, 1.6, 2.4 at 1.5 GHz | every macro within its estimate; hash tables 1.750 mW at 99.4% access | every macro within its estimate |
-| SLVT share of cells | at most 28% | 9.97% of 74,943 cells | 6.63% of 75,112 cells |
-| DRC | no rule beyond a stock block's | 0 on the 65 of 325 windows that W05 drew; 0 on 148 of 325 with two further seeds (D02) | 0 on 65 of 325 windows; 0 on 218 of 325 with seven further seeds (D01) |
+| SLVT share of cells | at most 28% | 10.17% of 75,322 cells | 6.63% of 75,112 cells |
+| DRC | no rule beyond a stock block's | 0 on the windows that W06 drew (3 of 3 items); 0 on 148 of 325 with two further seeds on W05's GDS (D02); no further seeds on W06's GDS | 0 on 65 of 325 windows; 0 on 218 of 325 with seven further seeds (D01) |
 | LVS | clean | 7 of 7 items | 7 of 7 items |
 | Routing | no open, short or router violation | 0 | 0 |
 | Equivalence, sign-off's checks | pass | equiv 6 of 6, rtl 6 of 6 (16,261 registers' next states) | equiv 6 of 6, rtl 6 of 6 |
 | Equivalence of the routed netlist and the RTL | proved, every x of the RTL free, never taken as don't care | proved in two steps, the clones merged and then proved apart (record E20), exit 0 and exit 0 | proved |
 | Frozen against release 1.1's final layout | ports, pins, pin order, outline | 0 changes | (1.1 against 1.0: also clock tree and placement) 0 changes, 411 removed cells listed |
-| Abstract pins against release 1.1's | the same names, order, directions, layers and shapes | 771 pins and 844 shapes compared, 0 differences (`scripts/compare_lef_pins.py` on the W05 abstract) | \- |
+| Abstract pins against release 1.1's | the same names, order, directions, layers and shapes | 771 pins and 844 shapes compared, 0 differences (`scripts/compare_lef_pins.py` on the W05 abstract; not rerun on W06's) | \- |
 | Line and branch coverage | at least 90% | 98.6% and 98.7% | 98.6% and 98.7% |
 | Mutants caught, all and control | at least 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | 90% (27 of 30) and 85% (17 of 20) |
 | Scan | 16 chains through every `clk` register | 16 chains of 1,009 or 1,010 flops, 16,153 in all, shifted clean | 16 chains, 16,153 flops, shifted clean |
 | Memory BIST on the routed netlist | every macro passes | 26 of 26; a stuck bit fails exactly its macro | 26 of 26; a stuck bit fails exactly its macro |
 | Reset, four-state, RTL and netlist | no unknown control output | 451 checks each, 0 errors | 451 checks each, 0 errors |
 | Die area, width and height | 29,570 to 29,575 um2; 240.190 to 240.194 um; 123.118 to 123.122 um | 29,572 um2, 240.192 x 123.120 um | 29,572 um2 |
-| Placed cells | about 76,000 | 74,943 (69.4% utilization) | 75,112 (69.4% utilization) |
+| Placed cells | about 76,000 | 75,322 | 75,112 (69.4% utilization) |
 
 Figures that rest on the macros' power and timing views are estimates,
 because the kit's SRAM models are abstract: the macros have typical timing
@@ -68,20 +68,20 @@ views only, and their power is the specified per-access estimate.
 
 ## Status
 
-Release 2.0, the 1650 MHz grade, is **not released**. `make signoff` from a
-clean checkout of commit `7746ae8` ended in SIGNOFF PASS on the grade's
-configuration (run W05, 28 checks passed), and every one of the project's
-own checks passed in the same make but one: idle standard-cell power is 15.8%
-of full load, over the 15% limit, so that make ended with an error. The
-release run (`signoff run --release`) on commit `399e4ff`, which adds W05's
-recorded figures, also ended in SIGNOFF PASS, 29 checks passed, with every
-figure within the record's bounds (27 of 27) and the release bars applied
-(run R03). The sign-off command thus passes the grade; the project's own
-idle-power check does not. The idle miss stands in
-[signoff/pending](signoff/pending) with its figure and cause. Releases 1.1 and
-1.0 stay signed off as below, and both still build: W05 rebuilt them from its
-clean checkout, and their final DEFs have the md5 that W04 recorded
-(`1183c42b...` and `3c784225...`).
+Release 2.0, the 1650 MHz grade, is signed off by the sign-off command and by
+the project's own checks, but **not yet released**: `make signoff` with
+`--record` from a clean checkout of commit `9384d34` (run W06, the G05 layout,
+final DEF md5 `b5a54220...`) ended in SIGNOFF PASS on the grade's
+configuration, 28 checks passed, and every own check and the three power
+reports passed in the same make (exit 0): idle 14.0% and quarter load 35.9% of
+full-load standard-cell power. Its figures are in
+[runs/signoff.csv](runs/signoff.csv). The release run (`signoff run --release`
+on the commit that holds them) has not been made on this layout yet, so
+release 2.0 has no commit; R03 passed on W05's layout. W06 rebuilt releases 1.0
+and 1.1 from its clean checkout as the frozen start, and their final DEFs have
+the md5 that W04 recorded (`1183c42b...` and `3c784225...`).
+
+The rest of this section tells the story up to W06.
 
 The idle miss comes from the clock tree (record [W05](runs/whole_w05.rst)).
 The grade's always-running tree has 259 buffers, 2.41 mW at idle, where
@@ -94,8 +94,7 @@ threshold, and 259 in SLVT, as laid out. In trial G05, gates of up to 64
 registers gave a tree of 128 buffers and idle power of 14.0% (3.16 of 22.56
 mW), with setup +4.7 ps at SS and hold +7.5 ps at FF in sign-off's slack
 check. The grade's settings split the gates that way from commit `3f0fb17`
-on, so the layout that `make` builds now is G05's, which has not had a whole
-sign-off run or its own checks yet; the figures above are W05's.
+on, so the layout that `make` builds now is G05's, which W06 signed off.
 
 The grade is release 1.1's function, closed at 606 ps by implementation
 alone (records [B01](runs/baseline_b01.rst) and [G01 to G04](runs/grade_g01.rst)).
@@ -128,16 +127,15 @@ at `399e4ff` in 28 minutes (C04, W05's layout) and at `3f0fb17` in 25 minutes
 
 What is not checked or stays weak:
 
-- Idle power of release 2.0 misses its limit (15.8% against 15%), as above.
-  It is the one target open, and one attempt has been made at it so far.
+- Release 2.0's release run on W06's record has not been made.
 - DRC: the deck samples windows. W05 drew 65 of the grade's 325, and
   two further seeds put 148 of 325 through it (record D02); the other windows of the grade's GDS have not been through
   the deck. Release 1.1's GDS had 218 of 325 (record D01). These ran on W05's
 layout; the G05 layout that `make` builds now has had no DRC run.
 - Drop and power rest on the macros' specified per-access power, and macro
   timing on typical views with a 10% derate: they are estimates.
-- Setup at SS has 10.3 ps in hand at 606 ps in W05 (4.7 ps in trial G05)
-  and hold at FF 8.2 ps (7.5 ps), at
+- Setup at SS has 4.7 ps in hand at 606 ps in W06 (desc_ready to an egress
+  clock gate clone's enable) and hold at FF 7.5 ps, at
   port registers whose inputs count from the mean clock arrival. The chip's
   own input timing must keep to the interface's minimum delays. No faster
   clock was tried.
@@ -182,7 +180,7 @@ layout; the G05 layout that `make` builds now has had no DRC run.
 
 | Release | Commit | Verdict | Closed | Open |
 |---|---|---|---|---|
-| 2.0 | not released (candidate `399e4ff`) | SIGNOFF PASS from `make signoff` on a clean checkout of `7746ae8` (W05); the own idle-power check fails (15.8%, limit 15%); `signoff run --release` on `399e4ff`: SIGNOFF PASS, 29 passed (R03) | every check of the sign-off command at 606 ps in release 1.1's outline and pins, by implementation alone (clock gates split and in SLVT), the equivalence with the split gates, the macro power views and check at the grade's estimates, the other own checks | idle power ratio, and the items under Status above |
+| 2.0 | not released: W06 (`make signoff --record`, clean checkout of `9384d34`, G05 layout) SIGNOFF PASS, 28 passed, with every own check and power ratio passing; its release run not yet made. Earlier candidate `399e4ff`: SIGNOFF PASS from `make signoff` on a clean checkout of `7746ae8` (W05); the own idle-power check fails (15.8%, limit 15%); `signoff run --release` on `399e4ff`: SIGNOFF PASS, 29 passed (R03) | every check of the sign-off command at 606 ps in release 1.1's outline and pins, by implementation alone (clock gates split and in SLVT), the equivalence with the split gates, the macro power views and check at the grade's estimates, the other own checks | idle power ratio, and the items under Status above |
 | 1.1 | `0a45f83` | SIGNOFF PASS from `make signoff` on a clean checkout of `4f979f9` (W04, the same layout), and from `signoff run --release` on `0a45f83` (R02) | the pointer outcome defined and proved (ECO, equivalence with every x free), mutant 18 caught, the GDS outline, DRC on 218 of 325 windows, the skew figures given with their own limits, and everything 1.0 closed | DRC on the windows that no seed drew, estimates that rest on the SRAM models, six mutants undecided |
 | 1.0 | `3120db7` | SIGNOFF PASS from `make signoff` on a clean checkout of `3506318` (W03, the same layout), and from `signoff run --release` on `3120db7` (R01) | every check of the sign-off command, the own checks (reset, scan shift, memory BIST on the netlist, SLVT share, floorplan, equivalence of the routed netlist), the three power reports | DRC on the windows the deck did not sample, estimates that rest on the SRAM models, no outline layer in the GDS, the egress read past the end from an unreset state (equivalence with that x as don't care), seven surviving mutants |
 
