@@ -39,3 +39,51 @@ figures (4.457 and 13.359 mW in all).
 
 Not done after W06: the release run on the commit that holds its record,
 further DRC seeds on its GDS, the LEF pin comparison on its abstract.
+
+Excerpt of the sign-off summary and the power ratios (from the make log, verbatim):
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 72 s
+   PASS  size         2 of 2 items passed, 98 s
+           note: the design has 55770 of the 152000 cells planned
+   PASS  grid         7 of 7 items passed, 104 s
+   PASS  structure    7 of 7 items passed, 115 s
+           note: unread inputs that are listed: 33
+   PASS  design       14 of 14 items passed, 175 s
+   PASS  frozen       4 of 4 items passed, 332 s
+   PASS  equiv        6 of 6 items passed, 382 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  parasitics   3 of 3 items passed, 406 s
+   PASS  electrical   19 of 19 items passed, 410 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        69 of 69 items passed, 443 s
+           note: paths that touch fakeram_256x64, fakeregfile_128x64, fakeregfile_64x64 are estimates: the timing views are typical only
+   PASS  corners      14 of 14 items passed, 454 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  lvs          7 of 7 items passed, 620 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x64, fakeregfile_128x64, fakeregfile_64x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  crossings    12 of 12 items passed, 647 s
+           note: scan_en is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[0] is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[1] is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[2] is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[3] is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[4] is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[5] is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[6] is taken as 0, so paths along the scan chains are not searched
+           note: scan_in[7] is taken as 0, so paths along the scan chains are not searched
+   power_ratios: full    run test=workload,period_ns=0.606, window 2154.3 to 15163.3 ns (13009.0 ns)
+   power_ratios: full    total   39.710 mW, internal 30.720, switching 7.595, leakage 1.395, clock 8.978, macro 17.147 (estimate), cells 22.563 mW
+   power_ratios: idle    run test=idle,period_ns=0.606, window 279.1 to 9390.3 ns (9111.2 ns)
+   power_ratios: idle    total    4.457 mW, internal 1.976, switching 1.040, leakage 1.441, clock 2.001, macro 1.300 (estimate), cells 3.157 mW
+   power_ratios: quarter run test=quarter,period_ns=0.606, window 279.7 to 12690.5 ns (12410.8 ns)
+   power_ratios: quarter total   13.359 mW, internal 9.282, switching 2.678, leakage 1.399, clock 3.877, macro 5.258 (estimate), cells 8.101 mW
+   power_ratios: idle    cells    3.157 mW,  14.0% of full load 22.563 mW, limit 15%: PASS
+   power_ratios: quarter cells    8.101 mW,  35.9% of full load 22.563 mW, limit 40%: PASS
+   power_ratios: PASS

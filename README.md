@@ -26,7 +26,7 @@ Release 2.0's figures come from the whole sign-off run W06, made by
 `make signoff` from a clean checkout of commit `9384d34`, and from the
 project's own checks in that same make (exit 0). Release 1.1's come from W04, made the
 same way at `4f979f9`. A cell that names another run took its figure from
-that run. The records of the runs are in [runs/](runs/table.rst).
+that run; W05 was made the same way at `7746ae8`. The records of the runs are in [runs/](runs/table.rst).
 
 | Target | Limit | Release 2.0, 1650 MHz (W06, `9384d34`) | Release 1.1, 1500 MHz (W04, `4f979f9`) |
 |---|---|---|---|
@@ -37,8 +37,8 @@ that run. The records of the runs are in [runs/](runs/table.rst).
 | Setup, func and bist | no negative slack | SS +4.7 ps, TT +73.8, FF +114.8 | SS +21.0 ps, TT +108.8, FF +160.3 |
 | Setup, shift | no negative slack | SS +385.4 ps, TT +462.9, FF +503.3 | SS +449.8 ps, TT +525.5, FF +565.0 |
 | Hold, every mode | no negative slack (own target 5 ps at FF) | SS +19.1 ps, TT +13.9, FF +7.5 | SS +20.3 ps, TT +12.9, FF +6.9 |
-| Clock offset of each port register from the mean arrival, func and bist | 5% of the period: at most 30.3 ps (2.0), 33.3 ps (1.1) | worst 17.0 ps at SS in W05 (`u_allocator.gen_free_entry[0].fields[23]`), 0 of 1,712 over; not read out of W06 | worst 13.9 ps at SS, 0 of 1,712 over |
-| The same in shift, sign-off's `port_skew_ns` | at most 250 ps each | 39.1 ps at SS (W06) | 30.0 ps at SS, 0 of 16,153 over |
+| Clock offset of each port register from the mean arrival, func and bist | 5% of the period: at most 30.3 ps (2.0), 33.3 ps (1.1) | worst 15.6 ps at SS (`u_allocator.gen_free_entry[3].fields[29]`), 0 of 1,712 over | worst 13.9 ps at SS, 0 of 1,712 over |
+| The same in shift, sign-off's `port_skew_ns` | at most 250 ps each | 39.1 ps at SS, 0 of 16,153 over | 30.0 ps at SS, 0 of 16,153 over |
 | Clock slew at typical | at most 60 ps | 28.4 ps | 32.3 ps |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over | 0 pins over |
 | Static IR drop at full-load power | at most 2.4% per rail | worst rail 1.59% (11.1 mV), estimate | VDD 1.39% (9.8 mV), VSS 1.11% (7.8 mV), estimate |
@@ -83,7 +83,7 @@ the md5 that W04 recorded (`1183c42b...` and `3c784225...`).
 
 The rest of this section tells the story up to W06.
 
-The idle miss comes from the clock tree (record [W05](runs/whole_w05.rst)).
+W05's idle miss came from the clock tree (record [W05](runs/whole_w05.rst)).
 The grade's always-running tree has 259 buffers, 2.41 mW at idle, where
 release 1.1's has 119 and 1.68 mW. The tree builder balances the branches of
 the split clock gates (below) against the rest with chains of small buffers
@@ -131,7 +131,7 @@ What is not checked or stays weak:
 - DRC: the deck samples windows. W05 drew 65 of the grade's 325, and
   two further seeds put 148 of 325 through it (record D02); the other windows of the grade's GDS have not been through
   the deck. Release 1.1's GDS had 218 of 325 (record D01). These ran on W05's
-layout; the G05 layout that `make` builds now has had no DRC run.
+layout; on the G05 layout that `make` builds now, only W06's own draw ran (3 of 3 items, 0 markers), no further seeds.
 - Drop and power rest on the macros' specified per-access power, and macro
   timing on typical views with a 10% derate: they are estimates.
 - Setup at SS has 4.7 ps in hand at 606 ps in W06 (desc_ready to an egress
@@ -180,7 +180,7 @@ layout; the G05 layout that `make` builds now has had no DRC run.
 
 | Release | Commit | Verdict | Closed | Open |
 |---|---|---|---|---|
-| 2.0 | not released: W06 (`make signoff --record`, clean checkout of `9384d34`, G05 layout) SIGNOFF PASS, 28 passed, with every own check and power ratio passing; its release run not yet made. Earlier candidate `399e4ff`: SIGNOFF PASS from `make signoff` on a clean checkout of `7746ae8` (W05); the own idle-power check fails (15.8%, limit 15%); `signoff run --release` on `399e4ff`: SIGNOFF PASS, 29 passed (R03) | every check of the sign-off command at 606 ps in release 1.1's outline and pins, by implementation alone (clock gates split and in SLVT), the equivalence with the split gates, the macro power views and check at the grade's estimates, the other own checks | idle power ratio, and the items under Status above |
+| 2.0 | not released: W06 (`make signoff --record`, clean checkout of `9384d34`, G05 layout) SIGNOFF PASS, 28 passed, with every own check and power ratio passing; its release run not yet made. Earlier candidate `399e4ff`: SIGNOFF PASS from `make signoff` on a clean checkout of `7746ae8` (W05); the own idle-power check fails (15.8%, limit 15%); `signoff run --release` on `399e4ff`: SIGNOFF PASS, 29 passed (R03) | every check of the sign-off command at 606 ps in release 1.1's outline and pins, by implementation alone (clock gates split and in SLVT), the equivalence with the split gates, the macro power views and check at the grade's estimates, the other own checks | the release run, and the items under Status above |
 | 1.1 | `0a45f83` | SIGNOFF PASS from `make signoff` on a clean checkout of `4f979f9` (W04, the same layout), and from `signoff run --release` on `0a45f83` (R02) | the pointer outcome defined and proved (ECO, equivalence with every x free), mutant 18 caught, the GDS outline, DRC on 218 of 325 windows, the skew figures given with their own limits, and everything 1.0 closed | DRC on the windows that no seed drew, estimates that rest on the SRAM models, six mutants undecided |
 | 1.0 | `3120db7` | SIGNOFF PASS from `make signoff` on a clean checkout of `3506318` (W03, the same layout), and from `signoff run --release` on `3120db7` (R01) | every check of the sign-off command, the own checks (reset, scan shift, memory BIST on the netlist, SLVT share, floorplan, equivalence of the routed netlist), the three power reports | DRC on the windows the deck did not sample, estimates that rest on the SRAM models, no outline layer in the GDS, the egress read past the end from an unreset state (equivalence with that x as don't care), seven surviving mutants |
 
