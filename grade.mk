@@ -36,7 +36,7 @@ GRADE_GATE_CLONE_SINKS := 64
 GRADE_GATE_CLONE_CELL := ICGx4_ASAP7_75t_SL
 
 .PHONY: grade-gap grade-rtl grade-synth grade-place grade-cts grade-route grade-layout grade-views grade-check-flow \
-    grade-check grade-macro-libs grade-early grade-picture
+    grade-check grade-macro-libs grade-early grade-picture grade-compare-lef grade-compare-lef-selftest
 
 # PATCHED RTL
 grade-rtl: $(GRADE_DESIGN)
@@ -74,6 +74,15 @@ grade-macro-libs: $(GRADE_DESIGN)
 	$(GRADE_MAKE) macro-libs
 grade-picture: $(GRADE_DESIGN)
 	$(GRADE_MAKE) image
+
+# ABSTRACT PINS
+# The grade's abstract against release 1.1's: pin names, order, directions, use, layers and every shape. The
+# self-test shows that a moved rectangle, two swapped pins, a changed layer, an unparsed line and a missing
+# MACRO each fail; it needs one view only, so CI runs it on the grade's abstract.
+grade-compare-lef: grade-views eco-views
+	$(PYTHON) scripts/compare_lef_pins.py $(ECO_VIEWS_DIR)/$(TOP).lef $(GRADE_VIEWS_DIR)/$(TOP).lef --self-test
+grade-compare-lef-selftest: grade-views
+	$(PYTHON) scripts/compare_lef_pins.py $(GRADE_VIEWS_DIR)/$(TOP).lef $(GRADE_VIEWS_DIR)/$(TOP).lef --self-test
 
 # The grade's constraints and taps on its placement.
 grade-early: grade-place grade-macro-libs

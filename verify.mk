@@ -185,6 +185,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) scan-shift reset-check-netlist bist-netlist bist-stuck
 	$(MAKE) equiv
+	$(MAKE) grade-compare-lef-selftest
 
 # PICTURE
 # The README's picture of the final layout, cells coloured by unit with the macros and the M9 grid, and the

@@ -212,6 +212,7 @@ that ends in SIGNOFF PASS signs the block off.
     make grade-layout   # release 2.0: synthesis at 606 ps, floorplan, placement, tree, routing, ECO stage, GDS
     make grade-views    # release 2.0's hand-off views in build/grade/views
     make grade-gap      # failing endpoints at 606 ps by unit and path class (release 1.1's layout by default)
+    make grade-compare-lef # the grade's abstract pins against release 1.1's, with the comparison's self-test
     make views gds      # release 1.0: routing, the ECO stage, the GDS and the hand-off views
     make eco-test       # the bench of release 1.1's change, on the 1.0 RTL (must fail) and the patched copy
     make eco-views      # release 1.1: the functional ECO on 1.0's routed database, its GDS and hand-off views
