@@ -496,10 +496,6 @@ The stream stops with an error if the extent and the DEF's die area differ
 1650 MHz grade (release 2.0)
 ============================
 
-Release 2.0 is not released yet: its sign-off run passes, but its idle
-power is 15.8% of full load, over the 15% limit (project overview, section
-Status). What follows describes the grade as it stands.
-
 Release 2.0 is a faster speed grade of the same block: release 1.1's function,
 laid out anew with ``clk`` at 606 ps (1.65 GHz at SS) in ``func`` and
 ``bist``. It takes release 1.1's place in the chip unchanged. Outline, pins,
@@ -508,7 +504,10 @@ described above, and sign-off's frozen check holds the ports, pins, pin order
 and outline against release 1.1's final layout. Its abstract has exactly
 release 1.1's pins: ``scripts/compare_lef_pins.py`` found 771 pins and 844
 shapes of equal names, order, directions, layers and coordinates, and no
-difference. The figures of this section come from run W05
+difference, on the abstract of run R04 against release 1.1's (``make
+grade-compare-lef``); the two files are byte-identical. The figures of this section come
+from run R04, the release run of 2.0 (``make signoff`` with the release bars
+from a clean checkout of the release commit), whose final layout is W06's,
 unless a row names another.
 
 To use the grade, the chip changes only its timing and power views:
@@ -537,22 +536,22 @@ bound of both resets and of the BIST request and status is one core period,
      - 606 ps
      - 666 ps
    * - ``clk`` insertion in the timing views, SS / TT / FF (ps)
-     - 311.5 to 357.1 / 227.3 to 261.3 / 178.3 to 206.0
+     - 345.3 to 420.5 / 255.2 to 308.8 / 203.1 to 243.7
      - 332.1 to 390.6 / 244.8 to 286.9 / 194.2 to 229.7 (V02)
    * - Mean clock arrival at registers, SS / TT / FF (ps)
-     - 341.0 / 248.5 / 195.4
+     - 378.5 / 278.2 / 220.5
      - 358.8 / 264.2 / 210.2 (W04)
    * - Worst port register off the mean, SS (limit 5% of the period)
-     - +17.0 ps of 30.3, 0 of 1,712 over
+     - +15.6 ps of 30.3, 0 of 1,712 over
      - +13.9 ps of 33.3, 0 of 1,712 over (W04)
    * - Setup slack at SS, ``func`` and ``bist``
-     - +10.3 ps
+     - +4.7 ps
      - +21.0 ps (W04)
    * - Hold slack at FF, every mode
-     - +8.2 ps
+     - +7.5 ps
      - +6.9 ps (W04)
    * - Power at full load, TT
-     - 40.27 mW, about 57.5 mA a rail at 0.70 V (estimate)
+     - 39.71 mW, about 56.7 mA a rail at 0.70 V (estimate)
      - 36.22 mW, about 52 mA (W04, estimate)
    * - Of which macros
      - 17.15 mW (estimate)
@@ -561,18 +560,20 @@ bound of both resets and of the BIST request and status is one core period,
      - 2.2 / 1.76 / 2.64 mW, 0.05 mW with the enables low
      - 2.0 / 1.6 / 2.4 mW, 0.05 mW
    * - Idle and quarter-load standard-cell power against full load (limits 15% and 40%)
-     - 15.8% (missed) and 37.3%
+     - 14.0% and 35.9%
      - 13.4% and 35.5% (W04)
    * - Static drop at full load, VDD / VSS (limit 2.4%)
-     - 1.64% (11.5 mV) / 1.23% (8.6 mV), estimate
+     - 1.59% (11.1 mV) / 1.22% (8.6 mV), estimate
      - 1.39% / 1.11% (W04, estimate)
 
 The clock gates of the egress descriptor queue and of the ingress order
 entries are split, in SLVT, so that their own clock pins sit lower in the
-tree: into 28 gates of up to 32 registers in W05's layout, and into 16 of up
-to 64 in the layout that the project's settings build now (trial G05, which
-brings idle power under its limit and has had no whole run yet). This is
-inside the block and changes nothing at its pins.
+tree: into 16 gates of up to 64 registers (trial G05; W05's layout had 28 of
+up to 32, which padded the always-running tree and missed the idle power
+limit). This is inside the block and changes nothing at its pins. The grade's
+insertion at SS is 13 to 30 ps later than release 1.1's and its mean arrival
+20 ps later (table above), so the chip balances its tree against the grade's
+views, not release 1.1's.
 
 Hand-off views of release 2.0 are built by ``make grade-views`` into
 ``build/grade/views``, with the same files as release 1.1's (GDS, abstract,

@@ -582,3 +582,47 @@ something are beside this table.
      - 75,322
      - \-
      - ``whole_w06.rst``
+   * - R04
+     - 158afa7
+     - make signoff --release from a clean checkout of the release commit, same final DEF as W06: SIGNOFF PASS, 29 passed, record 27 of 27; own checks and power ratios pass; exit 0; release 2.0
+     - +4.7
+     - 0
+     - +7.5
+     - \-
+     - 0
+     - 75,322
+     - \-
+     - ``release_r04.rst``
+   * - D03
+     - 158afa7
+     - DRC seeds 1 to 8 on R04's GDS: 227 of 325 squares with R04's draw, 0 judged markers
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``drc_d03.rst``
+   * - W07
+     - 158afa7
+     - make signoff-1.1 in R04's clone: SIGNOFF PASS, 30 passed, record 27 of 27; own checks and power ratios pass; exit 0
+     - +21.0
+     - 0
+     - +6.9
+     - \-
+     - 0
+     - 75,112
+     - \-
+     - ``released_w07.rst``
+   * - W08
+     - 158afa7
+     - make signoff-1.0 in R04's clone: SIGNOFF PASS, 28 passed, record 27 of 27; own checks and power ratios pass; exit 0
+     - +19.3
+     - 0
+     - +6.4
+     - \-
+     - 0
+     - 74,918
+     - \-
+     - ``released_w07.rst``

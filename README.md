@@ -24,13 +24,17 @@ changed. `make picture` draws those of the release that the checks judge.
 
 Release 2.0's figures come from the whole sign-off run W06, made by
 `make signoff` from a clean checkout of commit `9384d34`, and from the
-project's own checks in that same make (exit 0). Release 1.1's come from W04, made the
-same way at `4f979f9`. A cell that names another run took its figure from
+project's own checks in that same make (exit 0). Its release run R04, the same
+make with the release bars from a clean checkout of the release commit
+`158afa7`, rebuilt the same final layout and gave the same figures (record
+check 27 of 27). Release 1.1's come from W04, made the
+same way at `4f979f9`, and `make signoff-1.1` at `158afa7` (W07) gave them
+again. A cell that names another run took its figure from
 that run; W05 was made the same way at `7746ae8`. The records of the runs are in [runs/](runs/table.rst).
 
 | Target | Limit | Release 2.0, 1650 MHz (W06, `9384d34`) | Release 1.1, 1500 MHz (W04, `4f979f9`) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; with the release bars 29 passed (R04) | SIGNOFF PASS, 29 checks passed; W07: SIGNOFF PASS, 30 passed |
 | Core clock, func and bist | 606 ps for 2.0, 666 ps for 1.1 | 606 ps | 666 ps |
 | Throughput, page interval x lanes | at most 4096 | 512 x 8 = 4096 | 512 x 8 = 4096 |
 | Descriptor latency | at most 600 cycles at 8 lanes | 549 cycles | 549 cycles |
@@ -47,13 +51,13 @@ that run; W05 was made the same way at `7746ae8`. The records of the runs are in
 | Quarter-load standard-cell power against full load | at most 40% | 35.9% (8.10 of 22.56 mW) | 35.5% (7.30 of 20.55 mW) |
 | Macro power against the specified full-access estimates | 2.2, 1.76 and 2.64 mW at 1.65 GHz; 2.0, 1.6, 2.4 at 1.5 GHz | every macro within its estimate; hash tables 1.750 mW at 99.4% access | every macro within its estimate |
 | SLVT share of cells | at most 28% | 10.17% of 75,322 cells | 6.63% of 75,112 cells |
-| DRC | no rule beyond a stock block's | 0 on the windows that W06 drew (3 of 3 items); 0 on 148 of 325 with two further seeds on W05's GDS (D02); no further seeds on W06's GDS | 0 on 65 of 325 windows; 0 on 218 of 325 with seven further seeds (D01) |
+| DRC | no rule beyond a stock block's | 0 on the 65 windows that W06 and R04 drew (3 of 3 items); 0 on 227 of 325 with eight further seeds on the same GDS (D03) | 0 on 65 of 325 windows; 0 on 218 of 325 with seven further seeds (D01) |
 | LVS | clean | 7 of 7 items | 7 of 7 items |
 | Routing | no open, short or router violation | 0 | 0 |
 | Equivalence, sign-off's checks | pass | equiv 6 of 6, rtl 6 of 6 (16,261 registers' next states) | equiv 6 of 6, rtl 6 of 6 |
 | Equivalence of the routed netlist and the RTL | proved, every x of the RTL free, never taken as don't care | proved in two steps, the clones merged and then proved apart (record E20), exit 0 and exit 0 | proved |
 | Frozen against release 1.1's final layout | ports, pins, pin order, outline | 0 changes | (1.1 against 1.0: also clock tree and placement) 0 changes, 411 removed cells listed |
-| Abstract pins against release 1.1's | the same names, order, directions, layers and shapes | 771 pins and 844 shapes compared, 0 differences (`scripts/compare_lef_pins.py` on the W05 abstract; not rerun on W06's) | \- |
+| Abstract pins against release 1.1's | the same names, order, directions, layers and shapes | 771 pins and 844 shapes compared, 0 differences (`make grade-compare-lef` at `bc9edf8` on R04's abstract against W07's, with its self-test; the two files are byte-identical) | \- |
 | Line and branch coverage | at least 90% | 98.6% and 98.7% | 98.6% and 98.7% |
 | Mutants caught, all and control | at least 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | 90% (27 of 30) and 85% (17 of 20) |
 | Scan | 16 chains through every `clk` register | 16 chains of 1,009 or 1,010 flops, 16,153 in all, shifted clean | 16 chains, 16,153 flops, shifted clean |
@@ -68,18 +72,25 @@ views only, and their power is the specified per-access estimate.
 
 ## Status
 
-Release 2.0, the 1650 MHz grade, is signed off by the sign-off command and by
-the project's own checks, but **not yet released**: `make signoff` with
-`--record` from a clean checkout of commit `9384d34` (run W06, the G05 layout,
-final DEF md5 `b5a54220...`) ended in SIGNOFF PASS on the grade's
-configuration, 28 checks passed, and every own check and the three power
-reports passed in the same make (exit 0): idle 14.0% and quarter load 35.9% of
-full-load standard-cell power. Its figures are in
-[runs/signoff.csv](runs/signoff.csv). The release run (`signoff run --release`
-on the commit that holds them) has not been made on this layout yet, so
-release 2.0 has no commit; R03 passed on W05's layout. W06 rebuilt releases 1.0
-and 1.1 from its clean checkout as the frozen start, and their final DEFs have
-the md5 that W04 recorded (`1183c42b...` and `3c784225...`).
+Release 2.0, the 1650 MHz grade, is **released at commit `158afa7`**.
+`make signoff` with `--record` from a clean checkout of commit `9384d34` (run
+W06, the G05 layout, final DEF md5 `b5a54220...`) ended in SIGNOFF PASS on the
+grade's configuration, 28 checks passed, and every own check and the three
+power reports passed in the same make (exit 0): idle 14.0% and quarter load
+35.9% of full-load standard-cell power. Its figures are in
+[runs/signoff.csv](runs/signoff.csv), committed in `55bd82c`. At `158afa7`,
+which holds them, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout (run R04, record [R04](runs/release_r04.rst)) rebuilt the same final
+DEF, ended in SIGNOFF PASS with the release bars, 29 checks passed and the
+record 27 of 27, and every own check and power report passed again (exit 0,
+91 minutes). Both runs rebuilt releases 1.0 and 1.1 as the frozen start, and
+their final DEFs have the md5 that W04 recorded (`1183c42b...` and
+`3c784225...`). At the same commit, `make signoff-1.1` (W07) ended in SIGNOFF
+PASS on release 1.1's configuration, 30 passed, with every own check and
+power report passing (exit 0) and W04's figures, and `make signoff-1.0` (W08)
+ended in SIGNOFF PASS on release 1.0's configuration, 28 passed, with every own
+check and power report passing (exit 0) and its committed figures (record
+[W07 and W08](runs/released_w07.rst)).
 
 The rest of this section tells the story up to W06.
 
@@ -117,21 +128,23 @@ clone whose enable is tied elsewhere (`make equiv-clones-selftest`).
 
 CI builds and checks the grade: its flow through detailed routing with the
 router and slack checks against the pending list, its early run, the ECO
-stage, its netlist checks and equivalence. The released layout flows no
+stage, its netlist checks, equivalence and the self-test of the abstract
+pin comparison. The released layout flows no
 longer run in CI. `make check-released` holds their inputs (RTL, patch,
 constraints, layout scripts and their settings) by content against
 [released_files.sha256](released_files.sha256), generated by
 `scripts/check_released.py`. A clean-clone CI run with an empty HOME passed
 at `399e4ff` in 28 minutes (C04, W05's layout) and at `3f0fb17` in 25 minutes
-(C05, G05's layout, whose equivalence also passed there).
+(C05, G05's layout, whose equivalence also passed there); CI on the landing
+of `158afa7` passed in 27 minutes (1,602 s).
 
 What is not checked or stays weak:
 
-- Release 2.0's release run on W06's record has not been made.
-- DRC: the deck samples windows. W05 drew 65 of the grade's 325, and
-  two further seeds put 148 of 325 through it (record D02); the other windows of the grade's GDS have not been through
-  the deck. Release 1.1's GDS had 218 of 325 (record D01). These ran on W05's
-layout; on the G05 layout that `make` builds now, only W06's own draw ran (3 of 3 items, 0 markers), no further seeds.
+- DRC: the deck samples windows. On the released grade's GDS (G05 layout),
+  R04's own draw and eight further seeds put 227 of the 325 squares
+  through it with 0 judged markers (record D03); the other 98 have not
+  been through the deck; 81 of them touch a macro or lie on the die's edge.
+  Release 1.1's GDS had 218 of 325 (record D01).
 - Drop and power rest on the macros' specified per-access power, and macro
   timing on typical views with a 10% derate: they are estimates.
 - Setup at SS has 4.7 ps in hand at 606 ps in W06 (desc_ready to an egress
@@ -157,10 +170,8 @@ layout; on the G05 layout that `make` builds now, only W06's own draw ran (3 of 
   the queue's count and pointers stay out of step until the next core reset,
   as the interface specification states.
 - The released layout flows no longer run in CI; their inputs are held by
-  content there. Release 1.1's configuration was run in part at this release
-  (record Q02: rebuilt, design, frozen, slack, sdc, constrained and record
-  passed), and the whole of `make signoff-1.1` and `make signoff-1.0` was not
-  run again.
+  content there. The whole of `make signoff-1.1` ran at the release commit
+  (W07, SIGNOFF PASS, exit 0), and so did `make signoff-1.0` (W08).
 - W05's first sign-off step was refused, because workers of a stopped earlier
   run had written into its output folder. `make signoff` was run again in the
   same clean checkout, where every stage was found up to date by content, and
@@ -180,7 +191,7 @@ layout; on the G05 layout that `make` builds now, only W06's own draw ran (3 of 
 
 | Release | Commit | Verdict | Closed | Open |
 |---|---|---|---|---|
-| 2.0 | not released: W06 (`make signoff --record`, clean checkout of `9384d34`, G05 layout) SIGNOFF PASS, 28 passed, with every own check and power ratio passing; its release run not yet made. Earlier candidate `399e4ff`: SIGNOFF PASS from `make signoff` on a clean checkout of `7746ae8` (W05); the own idle-power check fails (15.8%, limit 15%); `signoff run --release` on `399e4ff`: SIGNOFF PASS, 29 passed (R03) | every check of the sign-off command at 606 ps in release 1.1's outline and pins, by implementation alone (clock gates split and in SLVT), the equivalence with the split gates, the macro power views and check at the grade's estimates, the other own checks | the release run, and the items under Status above |
+| 2.0 | `158afa7` | SIGNOFF PASS from `make signoff --record` on a clean checkout of `9384d34` (W06, the same layout; figures committed in `55bd82c`), and from `make signoff` with `--release` on a clean checkout of `158afa7` (R04: 29 passed, record 27 of 27), every own check and power ratio passing in both (exit 0). Earlier candidate `399e4ff` (W05, R03) missed the own idle-power limit | every check of the sign-off command at 606 ps in release 1.1's outline and pins, by implementation alone (clock gates split and in SLVT), the equivalence with the split gates, the macro power views and check at the grade's estimates, the other own checks, the abstract's pins equal to release 1.1's, DRC on 227 of 325 windows | DRC on the windows that no seed drew, estimates that rest on the SRAM models, six mutants undecided |
 | 1.1 | `0a45f83` | SIGNOFF PASS from `make signoff` on a clean checkout of `4f979f9` (W04, the same layout), and from `signoff run --release` on `0a45f83` (R02) | the pointer outcome defined and proved (ECO, equivalence with every x free), mutant 18 caught, the GDS outline, DRC on 218 of 325 windows, the skew figures given with their own limits, and everything 1.0 closed | DRC on the windows that no seed drew, estimates that rest on the SRAM models, six mutants undecided |
 | 1.0 | `3120db7` | SIGNOFF PASS from `make signoff` on a clean checkout of `3506318` (W03, the same layout), and from `signoff run --release` on `3120db7` (R01) | every check of the sign-off command, the own checks (reset, scan shift, memory BIST on the netlist, SLVT share, floorplan, equivalence of the routed netlist), the three power reports | DRC on the windows the deck did not sample, estimates that rest on the SRAM models, no outline layer in the GDS, the egress read past the end from an unreset state (equivalence with that x as don't care), seven surviving mutants |
 
