@@ -626,3 +626,14 @@ something are beside this table.
      - 74,918
      - \-
      - ``released_w07.rst``
+   * - C06
+     - 06fdb12
+     - .ci/run from a clean clone with an empty HOME, with the abstract pin comparison's self-test: passed in 1,518 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

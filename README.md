@@ -136,7 +136,9 @@ constraints, layout scripts and their settings) by content against
 `scripts/check_released.py`. A clean-clone CI run with an empty HOME passed
 at `399e4ff` in 28 minutes (C04, W05's layout) and at `3f0fb17` in 25 minutes
 (C05, G05's layout, whose equivalence also passed there); CI on the landing
-of `158afa7` passed in 27 minutes (1,602 s).
+of `158afa7` passed in 27 minutes (1,602 s), and a clean-clone run with an
+empty HOME at `06fdb12`, with the abstract comparison's self-test, in 25
+minutes (C06, 1,518 s).
 
 What is not checked or stays weak:
 
