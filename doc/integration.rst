@@ -504,9 +504,9 @@ described above, and sign-off's frozen check holds the ports, pins, pin order
 and outline against release 1.1's final layout. Its abstract has exactly
 release 1.1's pins: ``scripts/compare_lef_pins.py`` found 771 pins and 844
 shapes of equal names, order, directions, layers and coordinates, and no
-difference, on the abstract of run R04 against release 1.1's (``make
-grade-compare-lef``); the two files are byte-identical. The figures of this section come
-from run R04, the release run of 2.0 (``make signoff`` with the release bars
+difference, on the abstract of run R04 against release 1.1's
+(``make grade-compare-lef``); the two files are byte-identical. The figures
+of this section come from run R04, the release run of 2.0 (``make signoff`` with the release bars
 from a clean checkout of the release commit), whose final layout is W06's,
 unless a row names another.
 

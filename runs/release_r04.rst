@@ -58,13 +58,13 @@ Four further DRC draws (seeds 1 to 4) ran beside this make in the same clone, ea
 own output folder (record D03).
 
 Excerpt of the sign-off summary, from the make log (verbatim but for the
-sixteen scan-input notes):
+sixteen scan-input notes and the lock line's path):
 
 .. code-block:: text
 
    signoff 1.6d: format_selector_1650 (block, asap7); logs in build/signoff/format_selector
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [no lock folder beside the clone, so nothing was compared; the line's path is left out]
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 86 s
    PASS  grid         7 of 7 items passed, 107 s

@@ -14,9 +14,11 @@ layouts themselves.
 W07: ``make signoff-1.1``
 =========================
 
-The make built release 1.1's hand-off views and macro power views (the rest
-was up to date by content), ran the sign-off command on release 1.1's
-configuration, the own checks and the power reports. It ended with exit 0
+The make built release 1.1's hand-off views, a GDS of release 1.0's routed
+layout (the ``gds`` target that the sign-off rule names for every release but
+the grade) and the macro power views; the rest was up to date by content.
+It ran the sign-off command on release 1.1's configuration, the own checks
+and the power reports. It ended with exit 0
 after 58 minutes (19:24 to 20:22); the sign-off step took 37 minutes.
 
 Verdict: SIGNOFF PASS format_selector-eco, 30 passed; not applicable: lock
@@ -43,7 +45,7 @@ macros 15.67, estimate), idle cells 2.761 mW = 13.4%, quarter load cells
 W08: ``make signoff-1.0``
 =========================
 
-The make built release 1.0's hand-off views, GDS and macro power views (the
+The make built release 1.0's hand-off views and the macro power views (the
 rest was up to date by content), ran the sign-off command on release 1.0's
 configuration, the own checks and the power reports. It ended with exit 0
 after 60 minutes (20:35 to 21:35); the sign-off step took 41 minutes.

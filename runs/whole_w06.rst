@@ -40,11 +40,12 @@ figures (4.457 and 13.359 mW in all).
 Not done after W06: the release run on the commit that holds its record,
 further DRC seeds on its GDS, the LEF pin comparison on its abstract.
 
-Excerpt of the sign-off summary and the power ratios (from the make log, verbatim):
+Excerpt of the sign-off summary and the power ratios (from the make log, verbatim but for the
+lock line's path):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [no lock folder beside the clone, so nothing was compared; the line's path is left out]
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed, 72 s
