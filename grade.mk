@@ -78,9 +78,10 @@ grade-picture: $(GRADE_DESIGN)
 # ABSTRACT PINS
 # The grade's abstract against release 1.1's: pin names, order, directions, use, layers and every shape. The
 # self-test shows that a moved rectangle, two swapped pins, a changed layer, an unparsed line and a missing
-# MACRO each fail; it needs one view only, so CI runs it on the grade's abstract.
-grade-compare-lef: grade-views eco-views
-	$(PYTHON) scripts/compare_lef_pins.py $(ECO_VIEWS_DIR)/$(TOP).lef $(GRADE_VIEWS_DIR)/$(TOP).lef --self-test
+# MACRO each fail; it needs one view only, so CI runs it on the grade's abstract, and the comparison runs
+# after it.
+grade-compare-lef: grade-compare-lef-selftest eco-views
+	$(PYTHON) scripts/compare_lef_pins.py $(ECO_VIEWS_DIR)/$(TOP).lef $(GRADE_VIEWS_DIR)/$(TOP).lef
 grade-compare-lef-selftest: grade-views
 	$(PYTHON) scripts/compare_lef_pins.py $(GRADE_VIEWS_DIR)/$(TOP).lef $(GRADE_VIEWS_DIR)/$(TOP).lef --self-test
 
