@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the inputs of the released layouts to the committed manifest of their content hashes."""
+"""Hold the inputs of the released layouts (releases 1.0, 1.1 and 2.0) to the committed manifest of their content hashes."""
 import argparse
 import hashlib
 import pathlib
@@ -36,6 +36,14 @@ PATTERNS = [
     "scripts/stream_gds.py",
     "scripts/abstract_lef.py",
     "scripts/content_stamp.py",
+    # Release 2.0, the 1650 MHz grade: its settings, constraints, configuration and flow variables
+    "grade.mk",
+    "constraints/grade_1650/*.sdc",
+    "flow/grade_1650/*",
+    "signoff/format_selector_1650.toml",
+    "signoff/format_selector_1650.limits.toml",
+    "scripts/design_files.py",
+    "scripts/macro_power_lib.py",
 ]
 
 
