@@ -4,6 +4,9 @@
 Standard-cell power is the run's power less its macro and pad power, because the
 targets are set on standard-cell power and the macro figures rest on estimates.
 Each run's report names the bench run and the window that gave its activity.
+With --targets, each of the three standard-cell figures is also held to its own
+ceiling in mW (release 2.1), since the ratios alone let idle or quarter load
+rise with full load.
 """
 import argparse
 import json
@@ -64,7 +67,17 @@ def main():
     parser.add_argument("--idle", required=True, help="report.json of the idle run")
     parser.add_argument("--quarter", required=True, help="report.json of the quarter-load run")
     parser.add_argument("--out", type=pathlib.Path, help="also write the lines to this file")
+    parser.add_argument("--targets", help="ceilings of the standard-cell power in mW, as full=X,quarter=Y,idle=Z")
     args = parser.parse_args()
+    targets = {}
+    if args.targets:
+        for item in args.targets.split(","):
+            name, _, value = item.partition("=")
+            if name not in ("full", *LIMITS) or not value:
+                parser.error(f"--targets: cannot read {item!r}")
+            targets[name] = float(value)
+        if set(targets) != {"full", *LIMITS}:
+            parser.error("--targets needs full, quarter and idle")
     lines = []
     failed = False
     try:
@@ -88,6 +101,11 @@ def main():
                 failed |= verdict == "FAIL"
                 lines.append(f"power_ratios: {name:7s} cells {loads[name]['cells']:8.3f} mW, "
                              f"{ratio:5.1f}% of full load {full:.3f} mW, limit {limit:.0f}%: {verdict}")
+        for name, ceiling in targets.items():
+            cells = loads[name]["cells"]
+            verdict = "PASS" if cells <= ceiling else "FAIL"
+            failed |= verdict == "FAIL"
+            lines.append(f"power_ratios: {name:7s} cells {cells:8.3f} mW, target at most {ceiling:.2f} mW: {verdict}")
 
     lines.append(f"power_ratios: {'FAIL' if failed else 'PASS'}")
     print("\n".join(lines))
