@@ -17,7 +17,8 @@ CONSTRAINTS ?= $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/setup.tcl flow/config.mk tools/layout_hooks.tcl $(CONSTRAINTS)
 TIMED = /usr/bin/time -f "$(1): %e s wall, %M kB peak" -o $(LOG_DIR)/$(1).time
 # A layout stage: run its script, keep its log, show its run time and slack.
-RUN_STAGE = @mkdir -p $(LOG_DIR); $(call TIMED,$(1)) $(PNR_CMD) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+# A second argument names a script other than flow/STAGE.tcl.
+RUN_STAGE = @mkdir -p $(LOG_DIR); $(call TIMED,$(1)) $(PNR_CMD) $(or $(2),flow/$(1).tcl) > $(LOG_DIR)/$(1).log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }; cat $(LOG_DIR)/$(1).time
 
 export PLATFORM_DIR
@@ -37,10 +38,16 @@ FLOW_GATE_CLONE_CELL ?=
 export FLOW_GATE_CLONES
 export FLOW_GATE_CLONE_SINKS
 export FLOW_GATE_CLONE_CELL
-# Setup slack that the ECO stage aims for on the routed wires; empty, no setup repair there, in the released
-# flows.
+# Setup slack that the ECO stage aims for on the routed wires; empty, no setup repair there, in releases 1.0
+# to 2.0.
 FLOW_ECO_SETUP_MARGIN ?=
 export FLOW_ECO_SETUP_MARGIN
+# The scripts of the tree and ECO stages, and the further files and settings that they read; release 2.1 has
+# its own.
+FLOW_CTS_SCRIPT ?= flow/cts.tcl
+FLOW_ECO_SCRIPT ?= flow/eco.tcl
+FLOW_STAGE_INPUTS ?=
+FLOW_STAGE_SETTINGS ?=
 
 .PHONY: all synth floorplan place cts route gds gds-selftest eco views ci-flow check check-flow check-flow-selftest check-selftest check-released macro-libs \
     signoff-early image clean FORCE
@@ -58,13 +65,14 @@ $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/floorplan.odb FORCE
 	    $(FLOW_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb FORCE
 	@$(PYTHON) scripts/content_stamp.py $@ $(if $(FLOW_GATE_CLONES),clones="$(FLOW_GATE_CLONES)" sinks=$(FLOW_GATE_CLONE_SINKS) cell=$(FLOW_GATE_CLONE_CELL)) \
-	    -- $(FLOW_DIR)/place.odb $(FLOW_COMMON) flow/cts.tcl $(if $(FLOW_GATE_CLONES),flow/clone_gates.tcl)
+	    $(FLOW_STAGE_SETTINGS) -- $(FLOW_DIR)/place.odb $(FLOW_COMMON) $(FLOW_CTS_SCRIPT) $(if $(FLOW_GATE_CLONES),flow/clone_gates.tcl) \
+	    $(FLOW_STAGE_INPUTS)
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/cts.odb FORCE
 	@$(PYTHON) scripts/content_stamp.py $@ -- $(FLOW_DIR)/cts.odb $(FLOW_COMMON) flow/route.tcl
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb FORCE
 	@$(PYTHON) scripts/content_stamp.py $@ $(if $(FLOW_ECO_SETUP_MARGIN),setup_margin=$(FLOW_ECO_SETUP_MARGIN)) \
-	    -- $(FLOW_DIR)/route.odb $(FLOW_COMMON) flow/eco.tcl \
-	    $(FLOW_ECO_HOLD_PINS)
+	    $(FLOW_STAGE_SETTINGS) -- $(FLOW_DIR)/route.odb $(FLOW_COMMON) $(FLOW_ECO_SCRIPT) \
+	    $(FLOW_ECO_HOLD_PINS) $(FLOW_STAGE_INPUTS)
 $(VIEWS_DIR)/views.stamp: $(FLOW_DIR)/eco.odb FORCE
 	@$(PYTHON) scripts/content_stamp.py $@ -- $(FLOW_DIR)/eco.odb $(FLOW_COMMON) flow/views.tcl \
 	    constraints/bist.sdc constraints/shift.sdc scripts/abstract_lef.py
@@ -92,7 +100,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
 
 cts: $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
-	$(call RUN_STAGE,cts)
+	$(call RUN_STAGE,cts,$(FLOW_CTS_SCRIPT))
 	@cat $(FLOW_DIR)/reports/cts_slack.rpt $(FLOW_DIR)/reports/cts_clock.rpt $(FLOW_DIR)/reports/cts_vt.rpt
 
 route: $(FLOW_DIR)/route.odb
@@ -121,7 +129,7 @@ $(FLOW_DIR)/route.gds: $(FLOW_DIR)/route.odb scripts/stream_gds.py
 # extracted wires, pads the pins listed in FLOW_ECO_HOLD_PINS, and routes again what changed.
 eco: $(FINAL_DIR)/$(TOP).gds
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
-	$(call RUN_STAGE,eco)
+	$(call RUN_STAGE,eco,$(FLOW_ECO_SCRIPT))
 	@cat $(FLOW_DIR)/reports/eco_slack.rpt
 $(FINAL_DIR)/$(TOP).gds: $(FLOW_DIR)/eco.odb scripts/stream_gds.py
 	@mkdir -p $(FINAL_DIR)
@@ -201,4 +209,5 @@ image: $(FLOW_DIR)/place.odb
 
 include eco.mk
 include grade.mk
+include lp.mk
 include verify.mk

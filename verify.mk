@@ -1,9 +1,9 @@
 # VERIFICATION
 # Reference model, unit benches, the sign-off command and the project's own
 # checks of what sign-off does not measure.
-# The checks judge release 2.0, the 1650 MHz grade, unless RELEASE=1.1 (the functional ECO on release 1.0's
-# layout) or RELEASE=1.0 is given.
-RELEASE ?= 2.0
+# The checks judge release 2.1, the power recovery of the 1650 MHz grade, unless RELEASE=2.0 (the grade),
+# RELEASE=1.1 (the functional ECO on release 1.0's layout) or RELEASE=1.0 is given.
+RELEASE ?= 2.1
 RELEASE_MACRO_LIBS := macro-libs
 ifeq ($(RELEASE),1.0)
 SIGNOFF_CONFIG := signoff/format_selector.toml
@@ -27,10 +27,10 @@ RELEASE_LAYOUT := eco-layout
 RELEASE_VIEWS := eco-views
 FINAL_NETLIST := $(ECO_VIEWS_DIR)/$(TOP).v
 FINAL_DEF := $(ECO_FINAL_DIR)/$(TOP).def
-else
+else ifeq ($(RELEASE),2.0)
 SIGNOFF_CONFIG := $(GRADE_CONFIG)
-SIGNOFF_DIR := $(BUILD)/signoff
-CHECK_DIR := $(BUILD)/checks
+SIGNOFF_DIR := $(BUILD)/signoff-2.0
+CHECK_DIR := $(BUILD)/checks-2.0
 RELEASE_DESIGN := $(GRADE_DESIGN)
 RELEASE_STRICT_X := 1
 RELEASE_STAGES := $(GRADE_SYNTH_DIR)/stages
@@ -43,13 +43,30 @@ MACRO_POWER_FLAGS := --period-ns $(GRADE_PERIOD_NS)
 POWER_RUN_PERIOD := ,period_ns=$(GRADE_PERIOD_NS)
 FINAL_NETLIST := $(GRADE_VIEWS_DIR)/$(TOP).v
 FINAL_DEF := $(GRADE_FINAL_DIR)/$(TOP).def
+else
+SIGNOFF_CONFIG := $(LP_CONFIG)
+SIGNOFF_DIR := $(BUILD)/signoff
+CHECK_DIR := $(BUILD)/checks
+RELEASE_DESIGN := $(LP_DESIGN)
+RELEASE_STRICT_X := 1
+RELEASE_STAGES := $(LP_SYNTH_DIR)/stages
+RELEASE_LAYOUT := lp-layout
+RELEASE_VIEWS := lp-views
+RELEASE_MACRO_LIBS := lp-macro-libs
+RELEASE_CLONED_GATES := allow
+MACRO_POWER_FLAGS := --period-ns $(GRADE_PERIOD_NS)
+POWER_RUN_PERIOD := ,period_ns=$(GRADE_PERIOD_NS)
+# Release 2.1's standard-cell power targets at full, quarter and idle load (mW), beside the two ratios.
+POWER_TARGETS := --targets full=20.30,quarter=7.29,idle=2.84
+FINAL_NETLIST := $(LP_VIEWS_DIR)/$(TOP).v
+FINAL_DEF := $(LP_FINAL_DIR)/$(TOP).def
 endif
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 6
 EQUIV_BUDGET ?= 900
 
 .PHONY: model-test vectors vectors-check unit function early equiv equiv-clones-selftest scan-shift reset-check reset-check-netlist picture \
-    vt-share check-final power-reports power-ratios macro-power own-checks signoff signoff-1.1 signoff-1.0 ci \
+    vt-share check-final power-reports power-ratios power-targets-selftest macro-power own-checks signoff signoff-2.0 signoff-1.1 signoff-1.0 ci \
     bist-netlist bist-stuck mutant-equiv
 
 model-test:
@@ -69,7 +86,9 @@ function: $(RELEASE_DESIGN)
 
 # The placement that the early run judges is the flow's, before the ECO, so release 1.0's configuration
 # serves release 1.1 too.
-ifeq ($(RELEASE),2.0)
+ifeq ($(RELEASE),2.1)
+early: lp-early
+else ifeq ($(RELEASE),2.0)
 early: grade-early
 else
 early: $(FLOW_DIR)/place.odb macro-libs
@@ -132,7 +151,19 @@ power-reports: $(RELEASE_LAYOUT) $(RELEASE_MACRO_LIBS)
 power-ratios:
 	$(PYTHON) scripts/power_ratios.py --full $(FULL_POWER_DIR)/report.json \
 	    --idle $(SIGNOFF_DIR)/power_idle/report.json --quarter $(SIGNOFF_DIR)/power_quarter/report.json \
-	    --out $(SIGNOFF_DIR)/power_ratios.txt
+	    --out $(SIGNOFF_DIR)/power_ratios.txt $(POWER_TARGETS)
+
+# The power report step must fail on a standard-cell figure over its target while the ratios pass (the
+# design review's case P3), and pass below the targets.
+power-targets-selftest:
+	@mkdir -p $(BUILD)
+	! $(PYTHON) scripts/power_ratios.py --full tests/cases/power_ratios/over_target_full.json \
+	    --idle tests/cases/power_ratios/over_target_idle.json --quarter tests/cases/power_ratios/over_target_quarter.json \
+	    --targets full=20.30,quarter=7.29,idle=2.84 --out $(BUILD)/power_targets_selftest.txt
+	grep -q 'idle    cells    3.030 mW, target at most 2.84 mW: FAIL' $(BUILD)/power_targets_selftest.txt
+	$(PYTHON) scripts/power_ratios.py --full tests/cases/power_ratios/within_target_full.json \
+	    --idle tests/cases/power_ratios/within_target_idle.json --quarter tests/cases/power_ratios/within_target_quarter.json \
+	    --targets full=20.30,quarter=7.29,idle=2.84
 
 MACRO_POWER_FLAGS ?=
 macro-power:
@@ -156,15 +187,19 @@ own-checks: reset-check reset-check-netlist scan-shift bist-netlist bist-stuck v
 # run's figures to runs/signoff.csv, pass or fail; only a passing run's are committed.
 SIGNOFF_FLAGS ?=
 
-# The grade's frozen check starts from release 1.1's final layout.
-signoff: $(RELEASE_VIEWS) $(if $(filter 2.0,$(RELEASE)),eco-layout,gds) $(RELEASE_MACRO_LIBS)
+# The grade's frozen check starts from release 1.1's final layout, release 2.1's from the grade's.
+FROZEN_START_LAYOUT := $(if $(filter 2.1,$(RELEASE)),grade-layout,$(if $(filter 2.0,$(RELEASE)),eco-layout,gds))
+signoff: $(RELEASE_VIEWS) $(FROZEN_START_LAYOUT) $(RELEASE_MACRO_LIBS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
 	$(MAKE) -k own-checks RELEASE=$(RELEASE) || status=1; \
 	$(MAKE) -k power-reports RELEASE=$(RELEASE) FULL_POWER_DIR=$(SIGNOFF_DIR)/$(TOP) || status=1; \
 	exit $$status
 
-# Releases 1.1 and 1.0, their layouts and their configurations, as they were signed off.
+# Releases 2.0, 1.1 and 1.0, their layouts and their configurations, as they were signed off.
+signoff-2.0:
+	$(MAKE) signoff RELEASE=2.0
+
 signoff-1.1:
 	$(MAKE) signoff RELEASE=1.1
 
@@ -172,20 +207,21 @@ signoff-1.0:
 	$(MAKE) signoff RELEASE=1.0
 
 # CONTINUOUS INTEGRATION
-# The whole list runs on every landing, from a clean checkout. It builds and checks release 2.0, the grade; the
-# released layouts are no longer rebuilt there, and their inputs are held by content instead.
+# The whole list runs on every landing, from a clean checkout. It builds and checks release 2.1, the power
+# recovery of the grade; the released layouts (1.0, 1.1 and 2.0) are no longer rebuilt there, and their inputs
+# are held by content instead.
 ci:
 	$(MAKE) model-test
 	$(MAKE) vectors-check
 	$(MAKE) unit
-	$(MAKE) eco-test gds-selftest check-released
+	$(MAKE) eco-test gds-selftest check-released power-targets-selftest
 	$(MAKE) reset-check
 	$(MAKE) function
-	$(MAKE) grade-route grade-check-flow grade-check grade-layout check-final vt-share
+	$(MAKE) lp-route lp-check-flow lp-check lp-layout check-final vt-share
 	$(MAKE) early
 	$(MAKE) scan-shift reset-check-netlist bist-netlist bist-stuck
 	$(MAKE) equiv
-	$(MAKE) grade-compare-lef-selftest
+	$(MAKE) lp-compare-lef-selftest
 
 # PICTURE
 # The README's picture of the final layout, cells coloured by unit with the macros and the M9 grid, and the
@@ -193,7 +229,7 @@ ci:
 picture: $(RELEASE_LAYOUT)
 	@mkdir -p $(LOG_DIR)
 	$(PYTHON) scripts/layout_image.py $(FINAL_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
-	    $(if $(filter 2.0,$(RELEASE)),--picture doc/layout_1650.png --m7 doc/layout_1650_m7.png,--picture doc/layout.png --m7 doc/layout_m7.png) \
+	    $(if $(filter 2.1,$(RELEASE)),--picture doc/layout_1650_lp.png --m7 doc/layout_1650_lp_m7.png,$(if $(filter 2.0,$(RELEASE)),--picture doc/layout_1650.png --m7 doc/layout_1650_m7.png,--picture doc/layout.png --m7 doc/layout_m7.png)) \
 	    $(if $(filter 1.1,$(RELEASE)),--eco doc/layout_eco.png) \
 	    --width 900 > $(LOG_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/picture.log; exit 1; }

@@ -212,3 +212,87 @@ The review found these sound:
 - the idle and quarter-load ratios measured at 606 ps;
 - the static drop after the 10% rise in power;
 - throughput and latency counted in cycles.
+
+Power recovery of the 1650 MHz grade
+====================================
+
+Release 2.1 was reviewed by one reviewer, who had the requirements, the whole
+plan with its section on release 2.1, and the grade's run records, and looked
+for faults against the budgets, at limits and at mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With no split the always-running tree has 120 buffers, with clones of
+       64 registers 128, so power alone picks no split. The egress and ingress
+       order-entry gates take their enables from ports; at 128 registers their
+       clock pins ran 177 ps ahead and the ``desc_ready`` enable missed by
+       59.2 ps at SS (release 2.0's trial G01), which sizing on the data side
+       could not close.
+     - high
+     - A clone's size and place are chosen by power and by the SS slack of its
+       enable; those gates stay at 64 registers or fewer unless a run shows
+       the slack.
+     - Each tree trial's SS slack on every gate's enable in its record (TR01);
+       sign-off's slack check on release 2.1.
+   * - P2
+     - A patch adds a gate under an egress entry clone. The tree either starts
+       the clone earlier by the new gate's delay, so the ``desc_ready`` path
+       (4.7 ps in hand) fails, or pads the other branches, as in release
+       2.0's first layout (131 more always-running buffers, idle 15.8%). The
+       root enable is no later in either case, so a rule on the root enable
+       alone passes it.
+     - medium
+     - Each new gate is judged by the SS slack of every enable above it and by
+       the always-running buffer count after the tree stage.
+     - The breakdown and trial records (buffer counts, enable slacks: PB01,
+       TR01); sign-off's slack check and the idle power report on release
+       2.1.
+   * - P3
+     - Cells at 20.25 mW full, 3.03 mW idle and 7.60 mW quarter give
+       ``power_mw`` 37.40 and ratios of 14.96% and 37.5%, so every check
+       passes while idle and quarter load miss 2.84 and 7.29 mW.
+     - medium
+     - Release 2.1's power report step fails on any of the three cell figures
+       over its target, as well as on the ratios.
+     - The power reports of ``make signoff`` on release 2.1
+       (``scripts/power_ratios.py --targets``); ``make power-targets-selftest``,
+       in CI, shows this very case failing and a case under the targets
+       passing.
+   * - P4
+     - ASAP7 has no enable flip-flop, so an enable becomes a multiplexer in
+       front of a register that is clocked every cycle; the register keeps its
+       clock power and gains a cell.
+     - low
+     - Power patches add clock gates through the clock gate wrapper, with the
+       test enable on ``scan_en``, never an enable alone.
+     - The breakdown's register classes before and after each patch; scan
+       shift and netlist BIST on release 2.1 (``make scan-shift``,
+       ``make bist-netlist``, ``make bist-stuck``).
+   * - P5
+     - The content check of released inputs covers releases 1.0 and 1.1 only.
+       Changing the grade's clone settings for release 2.1 would change
+       release 2.0's rebuilt layout and release 2.1's frozen start, and CI
+       would still pass.
+     - low
+     - Release 2.0's inputs (the grade's make file with its settings, its
+       constraints, configuration, limits and flow variables) join the
+       content check; release 2.1 gets its own flow variables and stage
+       scripts; release 2.0's final DEF is rebuilt with its recorded md5 at
+       release 2.1.
+     - ``make check-released`` in CI; the md5 of release 2.0's final DEF
+       rebuilt at release 2.1's commit (its release record).
+
+The review found these sound: the three targets and the total (20.30, 7.29,
+2.84 and 37.45 mW) and their ratios; quarter load as about a quarter of full
+load plus three quarters of idle; cell leakage of about 0.1 mW at TT; the
+measurement windows and the per-access macro energy; a new gate's reset, BIST
+and scan cases, caught by the next-state proof, scan shift and netlist BIST;
+IR drop and SLVT moving the safe way; no leaf pin in the grade's constraints.

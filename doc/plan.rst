@@ -687,3 +687,92 @@ configurations and still build.
 
 The testbench is frozen for the grade. A miss is listed as pending and never
 cured by a change to the bench.
+
+Power recovery of the 1650 MHz grade (release 2.1)
+===================================================
+
+Release 2.1 is release 2.0 with less standard-cell power: the same function,
+bench, clock (606 ps in ``func`` and ``bist``), outline, pins and pin order,
+macros and macro plan, and every target of the grade kept. Idle power had one
+point in hand (14.0% against 15%), and eight selectors on a chip draw about
+318 mW at full load.
+
+Targets
+-------
+
+Each at TT, 0.70 V, 25 C, with extracted parasitics, from the locked bench's
+runs at 606 ps (``workload``, ``quarter``, ``idle``, each with
+``period_ns=0.606``), in the windows that the bench prints and with the same
+macro power views as release 2.0. A change of method is not a recovery.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Full-load standard-cell power
+     - 22.56 mW
+     - at most 20.30 mW (10% less)
+   * - Quarter-load standard-cell power
+     - 8.10 mW
+     - at most 7.29 mW, and at most 40% of full load
+   * - Idle standard-cell power
+     - 3.16 mW
+     - at most 2.84 mW, and at most 15% of full load
+   * - Full-load total (sign-off's ``power_mw``)
+     - 39.71 mW
+     - at most 37.45 mW, the macros unchanged
+
+Cell leakage is about 0.1 mW at TT and 25 C, so threshold swaps are worth
+little for these figures; the power is dynamic, and 40% of it at full load
+(two thirds at idle) is the clock network.
+
+Order of the work
+-----------------
+
+1. A breakdown of release 2.0's power by unit and by class (always-running
+   tree, tree behind gates, gates, gated and ungated registers, combinational
+   cells, hold buffers, wires) at the three loads, with each gate's enable duty
+   and the register groups that are clocked while they hold. It is the budget
+   and decides the order (record PB01).
+2. The clock network: the tree's leaves and cells, judged at the tree stage by
+   the breakdown's classes, by the setup slack of every gate's enable at SS and
+   by the always-running tree's buffer count. The egress and ingress
+   order-entry gates take their enables from ports; they stay split into
+   clones of at most 64 registers, as in release 2.0, because at 128 their
+   clock pins ran 177 ps ahead and missed by 59 ps. The port registers stay
+   within 30.3 ps of the mean clock arrival.
+3. RTL, only where a register group's clock power in the breakdown is the
+   reason. The kit has no flip-flop with an enable, so an enable alone becomes
+   a multiplexer in front of a register that is still clocked: a register
+   that is clocked while it holds gets a clock gate through the clock gate
+   wrapper, with its test enable on ``scan_en``. A patch that keeps every
+   register's value in every cycle is proved equal to release 2.0's RTL; any
+   other is a function change that needs a review first. Each patch lives in
+   ``eco/lp/``, applied after release 1.1's patch and the grade's to a copy of
+   the frozen RTL. A new gate under another puts its registers one gate
+   deeper, so it is judged by the slack of every enable above it and by the
+   always-running buffer count after the tree stage, not by its own enable
+   alone; the worst path of release 2.0 already ends on a gate's enable
+   (+4.7 ps).
+4. Recovery on slack after routing, in the ECO stage: cells on paths with
+   slack made smaller or given a higher threshold, then setup and hold
+   repaired again, so that setup is at least 0 at SS and hold at least 5 ps
+   at FF in every mode.
+
+Build and sign-off
+------------------
+
+Release 2.1 has its own configuration, ``signoff/format_selector_1650_lp.toml``,
+which includes the grade's locked limits unchanged, adds the goal on
+``power_mw``, and names its own design description and build folder
+(``build/lp``). Its frozen table starts from release 2.0's final layout and
+keeps ports, pins, pin order and outline. Its constraints are the grade's, byte
+for byte. Its flow variables (``LP_*`` in ``lp.mk``) and its tree and ECO stage
+scripts (``flow/lp``) are its own, so the grade's settings and scripts stay as
+release 2.0 built them. The power report step of release 2.1 fails on any of
+the three standard-cell figures over its target as well as on the two ratios,
+because the goal on ``power_mw`` alone lets idle or quarter load miss.
+Releases 1.0, 1.1 and 2.0 keep building, and their inputs are held by content
+(``make check-released``).

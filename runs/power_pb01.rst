@@ -100,8 +100,8 @@ the always-running tree and the 505 ungated registers are 2.94 of 3.16 mW.
 Leaf buffers of the tree: 1,265 BUFx4, 349 BUFx8 and 54 BUFx12, driving 8.9,
 11.5 and 7.1 pins on average. The tree builder's log gives the reason: its
 leaves aim at a 37.5 ps slew at the registers and may drive up to 64 pins,
-so the slew, not the cluster size, sets the leaves (``LPN-0154`` in the
-tree stage's log).
+so the slew, not the cluster size, sets the leaves (the tool layer's notes
+quote the line).
 
 By unit
 =======
@@ -206,5 +206,8 @@ What it decides
    buffers (3.97 mW together).
 4. Idle power (3.16 mW, target 2.84) is 61% always-running tree and 32%
    ungated registers: only the tree's size and the allocator's control
-   registers move it, and the second needs many small gates (about 130
-   register groups of 2 to 16 registers), which is left for later.
+   registers move it. Most of the allocator's ungated registers are its
+   engine's (free entry, class choice, group and bit search, refill, free
+   counts), which load only while an operation starts or runs: one gate on
+   the engine's state covers 212 of them (patch 02, record PT01). The rest
+   (about 80 register groups of 1 to 16 registers) stay ungated.
