@@ -102,10 +102,9 @@ check's own. Each ended in SIGNOFF PARTIAL with its one check, drc, passed.
 Every window passed: no marker outside the 15 or 16 rules that a stock
 block breaks too. The draw favours the squares with the most signal wire, so
 the last seeds added 5 squares each, and 98 of the 325 squares have not been
-through the deck. Of those, 60 lie mostly (over half their area) under
-macros, 77 touch a macro, and 21 of the others are on the die's edge;
-17 are squares of standard cells away from the edge that no draw reached.
-That split was counted by a one-off script over the final DEF's macro
-places and the kit's macro sizes, which is not kept in the project. The
-macros are black boxes to the deck (their LEF pins only), so a square under
-a macro holds only the wires over it.
+through the deck. An earlier version of this record split those 98 by
+where they lie (under or beside macros, on the die's edge, among standard
+cells); the script that counted it was never committed, so the split is
+withdrawn and the 98 squares stand undivided. The macros are black boxes to
+the deck (their LEF pins only), so a square under a macro holds only the
+wires over it.

@@ -637,3 +637,36 @@ something are beside this table.
      - \-
      - \-
      - \-
+   * - PB01
+     - d4acc36
+     - breakdown of release 2.0's power on R04's runs by class and unit: clock network 8.97 of 22.56 mW at full load, always-running tree and 505 ungated registers 2.94 of 3.16 mW at idle
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 75,322
+     - \-
+     - ``power_pb01.rst``
+   * - TR01
+     - f8108ea
+     - tree-stage trials t1 to t12 (leaf cluster limits, slew aim, cells; patches 01 and 02) and the routed recovery trial r1; decided release 2.0's tree settings with the RTL gates
+     - -7.6 (t12)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 70,751 (t12)
+     - \-
+     - ``trials_tr01.rst``
+   * - PT01
+     - f8108ea
+     - release 2.1's RTL patches: proved equal to release 2.0's RTL (exit 0), faulty patch refused (exit 2); bench 16 of 16, coverage, mutants 90% and 80%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``patches_pt01.rst``

@@ -203,3 +203,34 @@ therefore repairs setup before hold, and hold once. Its estimate, against
 release 2.0's ECO stage estimated the same way (22.84, 8.20 and 3.20 mW): 22.04,
 7.78 and 2.91 mW; setup +2.1 ps at SS and hold +8.2 ps at FF by the flow's
 timer.
+
+The layout that make builds
+===========================
+
+``make lp-layout`` (eight threads, release 2.0's tree settings, the ECO stage
+with recovery and a 3 ps setup margin) built the same tree as t12, and the
+final DEF of md5 ``6d87fa02...``, which W09's clean checkout rebuilt. Before
+the whole run, sign-off's power check on the three bench runs of that layout
+(``signoff run ... --only power`` with each run's window) read 20.159, 6.816
+and 2.256 mW of standard-cell power: the estimate of t12 had under-read full
+load by 1.2 mW. By class, against release 2.0 (PB01):
+
+.. code-block:: text
+
+   class        cells 2.1   full 2.0 -> 2.1   quarter 2.0 -> 2.1   idle 2.0 -> 2.1   (mW)
+   trunk               95   1.915 -> 1.446    1.915 -> 1.446       1.915 -> 1.446
+   gated_tree       2,042   6.649 -> 6.386    1.782 -> 1.718       0.007 -> 0.008
+   gate               404   0.403 -> 0.468    0.176 -> 0.194       0.078 -> 0.079
+   reg_gated       15,860   8.488 -> 7.257    2.214 -> 1.884       0.010 -> 0.015
+   reg_free           293   1.016 -> 0.598    1.004 -> 0.586       1.021 -> 0.592
+   comb            39,091   2.762 -> 2.716    0.679 -> 0.669       0.094 -> 0.093
+   hold            10,964   0.715 -> 0.699    0.166 -> 0.162       0.002 -> 0.002
+   repair           4,745   0.492 -> 0.458    0.136 -> 0.125       0.028 -> 0.020
+   wire                 -   0.123 -> 0.132    0.030 -> 0.032       0.002 -> 0.001
+   total           73,557  22.563 -> 20.159   8.101 -> 6.816       3.157 -> 2.256
+
+The estimate had put the tree behind the gates at 4.8 mW: the new gates'
+outputs took activities propagated from enables that the run did not name,
+far under what the gate-level run gives. The gain is in the registers (1.23 mW
+gated, 0.42 mW ungated at every load) and in the always-running tree, which
+lost 33 buffers with the allocator's engine registers behind their gate.
