@@ -67,13 +67,48 @@ if {[info exists ::env(FLOW_ECO_SETUP_MARGIN)] && $::env(FLOW_ECO_SETUP_MARGIN) 
 # 5 ps at sign-off.
 repair_timing -hold -hold_margin 8
 
+# TEST MODE TREE
+# test_mode reaches the RAM wrappers through a tree of buffers and inverters that placement builds. Under case
+# analysis its nets carry no slew, and in release 2.1's first layout the repair below, with the case analysis
+# lifted in every mode at once, left 30 pins of that tree at up to 383 ps at SS (limit 320), which a session
+# with the slow corner alone shows (record W09). Every buffer and inverter of the tree smaller than x4 takes
+# the x4 cell of its threshold before that repair, and may move when the placement is legalized.
+set upsized {}
+foreach port {test_mode} {
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV)x([0-9]+)[a-z]*_(ASAP7_75t_[A-Z]+)$} $name -> kind size suffix]} {
+                continue
+            }
+            if {$size < 4} {
+                $inst swapMaster [[ord::get_db] findMaster ${kind}x4_$suffix]
+                dict set upsized [$inst getName] 1
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+}
+puts "eco: [dict size $upsized] buffers and inverters of the test mode tree upsized to x4"
+
 # SLEWS
 # The test controls' nets carry no slew under case analysis, so slews are repaired with it lifted.
 repair_slews -slew_margin 10
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
 
 foreach inst $placed {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsized [$inst getName]]} {
         $inst setPlacementStatus LOCKED
     }
 }
