@@ -10,8 +10,9 @@ its M9 grid. What the ports and registers do is in the interface
 specification, and the design behind it in the plan. Release 1.1 is signed
 off by run W04 (SIGNOFF PASS), and the project overview, sections Status and
 Releases, lists what is still open. Release 2.0 is a 1650 MHz grade of
-release 1.1 for the same place in the chip. Its last section below gives what
-it changes, and everything else here holds for it as written.
+release 1.1 for the same place in the chip, and release 2.1 is that grade with
+less standard-cell power. Their sections at the end give what each changes,
+and everything else here holds for them as written.
 
 Figures name the run that produced them (see the runs table). Release 1.1's
 layout is X05: the layout of release 1.0 (run H05, of commit 3506318) with the
@@ -581,3 +582,67 @@ timing views at SS, TT and FF, netlist, parasitics, constraints of each mode),
 and ``make grade-layout`` builds the final layout into
 ``build/grade/flow/final``. ``make picture`` draws ``doc/layout_1650.png`` and
 ``doc/layout_1650_m7.png``.
+
+Power recovery of the grade (release 2.1)
+=========================================
+
+Release 2.1 is release 2.0 with less standard-cell power: the same function,
+clock (606 ps in ``func`` and ``bist``), outline, pins, pin order, bumps, grid,
+reserved M7 tracks, scan, TAP and BIST. Sign-off's frozen check holds its
+ports, pins, pin order and outline against release 2.0's final layout, and its
+abstract has exactly release 2.0's pins (``make lp-compare-lef``: 771 pins and
+844 shapes, 0 differences; the two files are byte-identical). Inside, two RTL
+patches add clock gates in front of registers that were clocked while they
+held; they change no register's value in any cycle, and release 2.1's RTL is
+proved equal to release 2.0's (``make lp-patch-proof``). The figures of this
+section come from run W10 (``make signoff --record`` from a clean checkout of
+``87edabc``), unless a row names another.
+
+To use release 2.1 in place of 2.0, the chip changes only its timing and power
+views:
+
+- release 2.1's timing views, parasitics and constraints (the same names,
+  under ``build/lp/views``); the constraints are release 2.0's, byte for byte;
+- the supply current below, and the drop budget against it;
+- the clock tree's balance against release 2.1's insertion, which is 33 to
+  47 ps earlier than release 2.0's at SS, and its mean arrival 36 ps earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 2.0
+   * - ``clk`` insertion in the timing views, SS / TT / FF (ps)
+     - 312.4 to 373.0 / 227.1 to 270.6 / 178.8 to 213.6
+     - 345.3 to 420.5 / 255.2 to 308.8 / 203.1 to 243.7
+   * - Mean clock arrival at registers, SS / TT / FF (ps)
+     - 342.4 / 251.0 / 198.3 (W10)
+     - 378.5 / 278.2 / 220.5
+   * - Worst port register off the mean, SS (limit 30.3 ps)
+     - +25.5 ps, 0 of 1,712 over
+     - +15.6 ps, 0 of 1,712 over
+   * - Setup slack at SS, ``func`` and ``bist``; hold at FF, every mode
+     - +4.0 ps; +7.5 ps
+     - +4.7 ps; +7.5 ps
+   * - Power at full load, TT
+     - 37.30 mW, about 53.3 mA a rail at 0.70 V (estimate)
+     - 39.71 mW, about 56.7 mA (estimate)
+   * - Of which standard cells / macros
+     - 20.16 / 17.14 mW (macros estimate)
+     - 22.56 / 17.15 mW
+   * - Standard-cell power at quarter load and idle
+     - 6.82 mW (33.8% of full) and 2.26 mW (11.2%)
+     - 8.10 mW (35.9%) and 3.16 mW (14.0%)
+   * - Static drop at full load, VDD / VSS (limit 2.4%)
+     - 1.47% (10.3 mV) / 1.31% (9.2 mV), estimate
+     - 1.59% / 1.22%, estimate
+
+The insertion columns are read from the views' clock tree paths of ``clk`` at
+zero input slew, rising edge, as for release 2.0.
+
+Hand-off views of release 2.1 are built by ``make lp-views`` into
+``build/lp/views`` (GDS, abstract, timing views at SS, TT and FF, netlist,
+parasitics, constraints of each mode), and ``make lp-layout`` builds the final
+layout into ``build/lp/flow/final``. ``make picture`` draws
+``doc/layout_1650_lp.png`` and ``doc/layout_1650_lp_m7.png``.

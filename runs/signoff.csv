@@ -74,3 +74,28 @@ format_selector_1650,setup_slack_ns,0.004691
 format_selector_1650,synth_cells,55831
 format_selector_1650,timed_endpoints,119063
 format_selector_1650,wire_length_um,498395
+format_selector_1650_lp,bench_cycles,25572
+format_selector_1650_lp,bench_descriptor_latency_cycles,549
+format_selector_1650_lp,bench_idle_end_ns,9390.3
+format_selector_1650_lp,bench_idle_start_ns,279.1
+format_selector_1650_lp,bench_lanes,8
+format_selector_1650_lp,bench_page_interval_cycles,512
+format_selector_1650_lp,bench_quarter_end_ns,12690.5
+format_selector_1650_lp,bench_quarter_start_ns,279.7
+format_selector_1650_lp,bench_workload_end_ns,15163.3
+format_selector_1650_lp,bench_workload_start_ns,2154.3
+format_selector_1650_lp,cell_area_um2,11462.8
+format_selector_1650_lp,core_area_um2,28124.2
+format_selector_1650_lp,die_area_um2,29572.4
+format_selector_1650_lp,excepted_endpoints,186
+format_selector_1650_lp,exceptions,13
+format_selector_1650_lp,hold_slack_ns,0.007506
+format_selector_1650_lp,latency_excess_times_lanes,3688
+format_selector_1650_lp,max_delays_ns,0.606
+format_selector_1650_lp,page_interval_times_lanes,4096
+format_selector_1650_lp,period_ns,0.606
+format_selector_1650_lp,power_mw,37.2981
+format_selector_1650_lp,setup_slack_ns,0.004014
+format_selector_1650_lp,synth_cells,54939
+format_selector_1650_lp,timed_endpoints,119387
+format_selector_1650_lp,wire_length_um,499193

@@ -670,3 +670,47 @@ something are beside this table.
      - \-
      - \-
      - ``patches_pt01.rst``
+   * - C08
+     - 062d2ab
+     - .ci/run from a clean clone with an empty HOME, release 2.1's flow in CI: passed in 1,569 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - W09
+     - 062d2ab
+     - make signoff --record from a clean checkout, release 2.1's first layout: SIGNOFF FAIL, 27 passed, electrical failed (30 pins of the test_mode tree over the slew limit at SS); power_mw 37.298; stopped before its own checks
+     - +5.5
+     - 0
+     - +7.0
+     - \-
+     - 0
+     - 73,557
+     - \-
+     - ``whole_w09.rst``
+   * - W10
+     - 87edabc
+     - make signoff --record from a clean checkout, release 2.1: SIGNOFF PASS, 28 passed; own checks and power reports pass (cells 20.159, 6.816, 2.256 mW; power_mw 37.298); release 2.0 rebuilt as frozen start with W06's DEF md5; exit 0
+     - +4.0
+     - 0
+     - +7.5
+     - \-
+     - 0
+     - 73,557
+     - \-
+     - ``whole_w10.rst``
+   * - D04
+     - 87edabc
+     - DRC of release 2.1's GDS with seeds 11 to 14 beside W10's draw: 176 of 325 squares, 0 judged markers
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``drc_d04.rst``
