@@ -714,3 +714,14 @@ something are beside this table.
      - \-
      - \-
      - ``drc_d04.rst``
+   * - R05
+     - 083a295
+     - signoff run --release on release 2.1's configuration, W10's build and figures: SIGNOFF PASS, 29 passed, record 27 of 27
+     - +4.0
+     - 0
+     - +7.5
+     - \-
+     - 0
+     - 73,557
+     - \-
+     - ``release_r05.rst``

@@ -76,3 +76,13 @@ clones (both exit 0), and the clone proof's fault run exit 1, as it must.
 Sign-off's equiv and rtl checks: 16,261 of 16,261 registers' next states
 proved. Coverage 98.6% of lines and 98.1% of branches; mutants 90% (27 of
 30) and 80% (16 of 20).
+
+Released layouts
+================
+
+In W10's clone, after its make, ``make eco-layout THREADS=8`` rebuilt
+releases 1.0 and 1.1 at ``87edabc``: final DEF md5 ``1183c42b...`` and
+``3c784225...``, those that W04 recorded. With release 2.0's ``b5a54220...``
+above, the three released layouts are unchanged. Their whole sign-off makes
+(``make signoff-2.0``, ``signoff-1.1``, ``signoff-1.0``) were not run at this
+commit.
