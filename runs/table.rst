@@ -725,3 +725,14 @@ something are beside this table.
      - 73,557
      - \-
      - ``release_r05.rst``
+   * - C09
+     - e744193
+     - .ci/run from a clean clone with an empty HOME, release 2.1 in CI: passed in 1,490 s, final DEF md5 20958062 (W10's)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

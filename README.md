@@ -75,8 +75,9 @@ release 2.0's tree settings ([TR01](runs/trials_tr01.rst)); the ECO stage's
 repair of the test_mode tree's slews that W09 failed on
 ([W09](runs/whole_w09.rst)); the abstract's pins equal to release 2.0's
 (`make lp-compare-lef`, 0 differences); release 2.0's inputs held by content
-in CI. CI builds release 2.1; a clean-clone run with an empty HOME passed at
-`062d2ab` in 26 minutes (C08).
+in CI. CI builds release 2.1; clean-clone runs with an empty HOME passed at
+`062d2ab` in 26 minutes (C08) and at `e744193` in 25 minutes (C09, final DEF
+md5 `20958062...`, W10's).
 
 Open, or checked only in part:
 
