@@ -47,7 +47,8 @@ export FLOW_ECO_SETUP_MARGIN
 FLOW_CTS_SCRIPT ?= flow/cts.tcl
 FLOW_ECO_SCRIPT ?= flow/eco.tcl
 FLOW_STAGE_INPUTS ?=
-FLOW_STAGE_SETTINGS ?=
+FLOW_CTS_SETTINGS ?=
+FLOW_ECO_SETTINGS ?=
 
 .PHONY: all synth floorplan place cts route gds gds-selftest eco views ci-flow check check-flow check-flow-selftest check-selftest check-released macro-libs \
     signoff-early image clean FORCE
@@ -65,13 +66,13 @@ $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/floorplan.odb FORCE
 	    $(FLOW_DIR)/floorplan.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/place.odb FORCE
 	@$(PYTHON) scripts/content_stamp.py $@ $(if $(FLOW_GATE_CLONES),clones="$(FLOW_GATE_CLONES)" sinks=$(FLOW_GATE_CLONE_SINKS) cell=$(FLOW_GATE_CLONE_CELL)) \
-	    $(FLOW_STAGE_SETTINGS) -- $(FLOW_DIR)/place.odb $(FLOW_COMMON) $(FLOW_CTS_SCRIPT) $(if $(FLOW_GATE_CLONES),flow/clone_gates.tcl) \
+	    $(FLOW_CTS_SETTINGS) -- $(FLOW_DIR)/place.odb $(FLOW_COMMON) $(FLOW_CTS_SCRIPT) $(if $(FLOW_GATE_CLONES),flow/clone_gates.tcl) \
 	    $(FLOW_STAGE_INPUTS)
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/cts.odb FORCE
 	@$(PYTHON) scripts/content_stamp.py $@ -- $(FLOW_DIR)/cts.odb $(FLOW_COMMON) flow/route.tcl
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb FORCE
 	@$(PYTHON) scripts/content_stamp.py $@ $(if $(FLOW_ECO_SETUP_MARGIN),setup_margin=$(FLOW_ECO_SETUP_MARGIN)) \
-	    $(FLOW_STAGE_SETTINGS) -- $(FLOW_DIR)/route.odb $(FLOW_COMMON) $(FLOW_ECO_SCRIPT) \
+	    $(FLOW_ECO_SETTINGS) -- $(FLOW_DIR)/route.odb $(FLOW_COMMON) $(FLOW_ECO_SCRIPT) \
 	    $(FLOW_ECO_HOLD_PINS) $(FLOW_STAGE_INPUTS)
 $(VIEWS_DIR)/views.stamp: $(FLOW_DIR)/eco.odb FORCE
 	@$(PYTHON) scripts/content_stamp.py $@ -- $(FLOW_DIR)/eco.odb $(FLOW_COMMON) flow/views.tcl \

@@ -32,6 +32,10 @@ LP_CTS_ARGS :=
 LP_RECOVER_POWER := 100
 LP_ECO_SETUP_MARGIN := 3
 
+# Release 2.1's ceilings of standard-cell power at full, quarter and idle load (mW), which its power report
+# step holds beside the two ratios.
+LP_POWER_TARGETS := full=20.30,quarter=7.29,idle=2.84
+
 LP_SETTINGS ?=
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) DESIGN_JSON=$(LP_DESIGN) \
     SYNTH_SDC=$(GRADE_SDC) FLOW_SDC=$(GRADE_SDC) SYNTH_SDC_DIRS=$(abspath constraints) \
@@ -42,8 +46,8 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) DESIGN_JSON=$(LP_DESIGN) 
     FLOW_GATE_CLONES="$(GRADE_GATE_CLONES)" FLOW_GATE_CLONE_SINKS=$(GRADE_GATE_CLONE_SINKS) \
     FLOW_GATE_CLONE_CELL=$(GRADE_GATE_CLONE_CELL) \
     FLOW_CTS_SCRIPT=flow/lp/cts.tcl FLOW_ECO_SCRIPT=flow/lp/eco.tcl FLOW_STAGE_INPUTS=flow/lp/reports.tcl \
-    FLOW_STAGE_SETTINGS="sinks=$(LP_CTS_SINKS) diameter=$(LP_CTS_DIAMETER) buffers='$(LP_CTS_BUFFERS)' \
-        args='$(LP_CTS_ARGS)' recover=$(LP_RECOVER_POWER)" \
+    FLOW_CTS_SETTINGS="sinks=$(LP_CTS_SINKS) diameter=$(LP_CTS_DIAMETER) buffers='$(LP_CTS_BUFFERS)' \
+        args='$(LP_CTS_ARGS)'" FLOW_ECO_SETTINGS="recover=$(LP_RECOVER_POWER)" \
     FLOW_CTS_SINKS=$(LP_CTS_SINKS) FLOW_CTS_DIAMETER=$(LP_CTS_DIAMETER) FLOW_CTS_BUFFERS="$(LP_CTS_BUFFERS)" \
     FLOW_CTS_ARGS="$(LP_CTS_ARGS)" FLOW_ECO_RECOVER_POWER=$(LP_RECOVER_POWER) \
     FLOW_ECO_SETUP_MARGIN=$(LP_ECO_SETUP_MARGIN) $(LP_SETTINGS)

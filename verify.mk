@@ -57,7 +57,7 @@ RELEASE_CLONED_GATES := allow
 MACRO_POWER_FLAGS := --period-ns $(GRADE_PERIOD_NS)
 POWER_RUN_PERIOD := ,period_ns=$(GRADE_PERIOD_NS)
 # Release 2.1's standard-cell power targets at full, quarter and idle load (mW), beside the two ratios.
-POWER_TARGETS := --targets full=20.30,quarter=7.29,idle=2.84
+POWER_TARGETS := --targets $(LP_POWER_TARGETS)
 FINAL_NETLIST := $(LP_VIEWS_DIR)/$(TOP).v
 FINAL_DEF := $(LP_FINAL_DIR)/$(TOP).def
 endif
@@ -159,11 +159,11 @@ power-targets-selftest:
 	@mkdir -p $(BUILD)
 	! $(PYTHON) scripts/power_ratios.py --full tests/cases/power_ratios/over_target_full.json \
 	    --idle tests/cases/power_ratios/over_target_idle.json --quarter tests/cases/power_ratios/over_target_quarter.json \
-	    --targets full=20.30,quarter=7.29,idle=2.84 --out $(BUILD)/power_targets_selftest.txt
+	    --targets $(LP_POWER_TARGETS) --out $(BUILD)/power_targets_selftest.txt
 	grep -q 'idle    cells    3.030 mW, target at most 2.84 mW: FAIL' $(BUILD)/power_targets_selftest.txt
 	$(PYTHON) scripts/power_ratios.py --full tests/cases/power_ratios/within_target_full.json \
 	    --idle tests/cases/power_ratios/within_target_idle.json --quarter tests/cases/power_ratios/within_target_quarter.json \
-	    --targets full=20.30,quarter=7.29,idle=2.84
+	    --targets $(LP_POWER_TARGETS)
 
 MACRO_POWER_FLAGS ?=
 macro-power:

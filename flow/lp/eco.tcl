@@ -74,30 +74,11 @@ repair_timing -hold -hold_margin 8
 # with the slow corner alone shows (record W09). Every buffer and inverter of the tree smaller than x4 takes
 # the x4 cell of its threshold before that repair, and may move when the placement is legalized.
 set upsized {}
-foreach port {test_mode} {
-    set queue [list [[$block findBTerm $port] getNet]]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set name [[$inst getMaster] getName]
-            if {![regexp {^(BUF|INV)x([0-9]+)[a-z]*_(ASAP7_75t_[A-Z]+)$} $name -> kind size suffix]} {
-                continue
-            }
-            if {$size < 4} {
-                $inst swapMaster [[ord::get_db] findMaster ${kind}x4_$suffix]
-                dict set upsized [$inst getName] 1
-            }
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend queue [$out getNet]
-                }
-            }
-        }
+foreach inst [port_tree test_mode] {
+    if {[regexp {^(BUF|INV)x([0-9]+)[a-z]*_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> kind size suffix]
+        && $size < 4} {
+        $inst swapMaster [[ord::get_db] findMaster ${kind}x4_$suffix]
+        dict set upsized [$inst getName] 1
     }
 }
 puts "eco: [dict size $upsized] buffers and inverters of the test mode tree upsized to x4"

@@ -27,28 +27,33 @@ proc report_gate_enables {stage} {
     close $channel
 }
 
-proc report_trunk {stage} {
-    set block [ord::get_db_block]
-    set port [$block findBTerm clk]
-    set queue [list [$port getNet]]
-    set count [dict create]
+# The buffers and inverters that a port drives, through buffers and inverters alone, in the order reached.
+proc port_tree {port} {
+    set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set tree {}
     while {[llength $queue]} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
                 continue
             }
-            set master [[$iterm getInst] getMaster]
-            if {[regexp {^(BUF|INV)} [$master getName]]} {
-                dict incr count [$master getName]
-                foreach out [[$iterm getInst] getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend queue [$out getNet]
-                    }
+            lappend tree $inst
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
                 }
             }
         }
+    }
+    return $tree
+}
+
+proc report_trunk {stage} {
+    set count [dict create]
+    foreach inst [port_tree clk] {
+        dict incr count [[$inst getMaster] getName]
     }
     set channel [open $::report_dir/${stage}_trunk.rpt w]
     set total 0
