@@ -77,7 +77,9 @@ repair of the test_mode tree's slews that W09 failed on
 (`make lp-compare-lef`, 0 differences); release 2.0's inputs held by content
 in CI. CI builds release 2.1; clean-clone runs with an empty HOME passed at
 `062d2ab` in 26 minutes (C08) and at `e744193` in 25 minutes (C09, final DEF
-md5 `20958062...`, W10's).
+md5 `20958062...`, W10's). The review mend `311e5fc` (one buffer-tree walk, per-stage stamps,
+the power targets stated once) rebuilt the same final DEF from placement in
+the working build; no clean-clone CI run was made at it before the stop.
 
 Open, or checked only in part:
 
