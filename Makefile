@@ -182,7 +182,8 @@ check-flow-selftest: $(FLOW_DIR)/route.odb
 check: $(FLOW_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/place.def --platform $(PLATFORM_DIR)
 
-# The released RTL, patch, constraints and layout scripts against the manifest written at release 2.0.
+# The inputs of releases 1.0, 1.1, 2.0 and 2.1 (RTL, patches, constraints, layout scripts, settings and
+# configurations) against the committed manifest; the self-test changes one input of each release in turn.
 check-released:
 	$(PYTHON) scripts/check_released.py
 	$(PYTHON) scripts/check_released.py --self-test
