@@ -3,13 +3,14 @@ set -u
 cd "$(dirname "$0")/.."
 root=$(pwd)
 if [ $# -lt 1 ]; then
-  echo "usage: tools/mutant_equiv.sh OUT_DIR [NUMBER..]" >&2
+  echo "usage: tools/mutant_equiv.sh OUT_DIR [JOB..]" >&2
   exit 2
 fi
 out=$(realpath -m "$1")
 shift
 wanted=" $* "
 list=${MUTANT_LIST:-tools/mutant_equiv.txt}
+rtl_dir=${MUTANT_RTL:-rtl}
 threads=${EQUIV_THREADS:-1}
 budget=${EQUIV_BUDGET:-900}
 parallel=${MUTANT_JOBS:-1}
@@ -27,22 +28,27 @@ mapfile -t design_files < <(python3 scripts/design_files.py design.json files)
 
 # One mutant: a patched copy of the RTL is synthesized as tools/synth.tcl does and proved
 # against the reference of the unchanged RTL, both from the reset that the list names.
-# Prints one line, "mutant N: equivalent|different|undecided|error ...".
+# A job is named by the mutant's number, with a suffix after a dot where one mutant has
+# several jobs; the job "rtl" proves the unchanged RTL against itself.
+# Prints one line, "mutant JOB: equivalent|different|undecided|error ...".
 prove() {
   local number=$1 unit=$2 expect=$3 reset=$4 parameters=$5 models=$6 extra=$7
   local dir=$out/m$number
-  local patch=tests/cases/mutants/m$(printf %03d "$number").patch
+  local patch=-
+  [ "$number" != rtl ] && patch=tests/cases/mutants/m$(printf %03d "${number%%.*}").patch
   rm -rf "$dir"
   mkdir -p "$dir/job/in"
-  [ -f "$patch" ] || { echo "mutant $number: error, no $patch"; return; }
+  [ "$patch" = - ] || [ -f "$patch" ] || { echo "mutant $number: error, no $patch"; return; }
 
   # SOURCES
   # A macro named under models is replaced in both designs by its behaviour, so that the proof
   # follows its contents instead of comparing its pins.
   mkdir -p "$dir/golden"
-  cp -r rtl "$dir/golden/rtl"
-  cp -r rtl "$dir/rtl"
-  patch -s -p1 -d "$dir" < "$patch" > "$dir/patch.log" 2>&1 || { echo "mutant $number: error, patch does not apply"; return; }
+  cp -r "$rtl_dir" "$dir/golden/rtl"
+  cp -r "$rtl_dir" "$dir/rtl"
+  if [ "$patch" != - ]; then
+    patch -s -p1 --fuzz=0 -d "$dir" < "$patch" > "$dir/patch.log" 2>&1 || { echo "mutant $number: error, patch does not apply"; return; }
+  fi
   local box_args=() model_files=()
   for macro in $macros; do
     if [[ ",$models," == *",$macro,"* ]]; then
@@ -94,8 +100,20 @@ prove() {
 
   # JOB
   # Both designs start from the reset, held long enough for every synchronous reset to act.
+  # A job key of the list replaces the default of the same name, and constant.NAME=VALUE
+  # holds one more input.
   local clocks="['clk']"
   [ "$unit" = format_selector ] && clocks="['clk', 'tck']"
+  local mode=reset constants="scan_en: 0" keys=()
+  if [ "$extra" != "-" ]; then
+    for key in ${extra//,/ }; do
+      case $key in
+        mode=*) mode=${key#mode=} ;;
+        constant.*) key=${key#constant.}; constants="$constants, ${key/=/: }" ;;
+        *) keys+=("${key/=/: }") ;;
+      esac
+    done
+  fi
   {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
@@ -103,16 +121,18 @@ prove() {
     echo "verilog_design1_top: '$unit'"
     echo "verilog_design2_top: '$unit'"
     printf "liberty_files: ["; printf "'%s', " "${libs[@]}" | sed 's/, $//'; echo "]"
-    echo "mode: reset"
+    echo "mode: $mode"
     echo "reset: {$reset}"
     echo "reset_cycles: 16"
     echo "golden_x: $golden_x"
     echo "coarse_cells: true"
     echo "clock: $clocks"
     echo "control_rule: off"
-    echo "constants: {scan_en: 0}"
+    echo "constants: {$constants}"
     echo "hints: ['$dir/synth/stages']"
-    [ "$extra" != "-" ] && echo "$extra" | tr ',' '\n' | sed 's/=/: /'
+    for key in "${keys[@]}"; do
+      echo "$key"
+    done
     echo "report_json: 'report.json'"
     echo "log_file: 'eqcheck.log'"
     echo "budget_wall_s: $budget"
@@ -136,14 +156,14 @@ prove() {
 }
 
 # MUTANTS
-# Each line: number, unit, expected verdict, then as lists joined by commas (or -): the reset and
+# Each line: job, unit, expected verdict, then as lists joined by commas (or -): the reset and
 # the parameters of the unit (NAME=VALUE), the macros replaced by their behaviour, and further job
-# keys (NAME=VALUE).
+# keys (NAME=VALUE). A job is picked on the command line by its name or by its mutant's number.
 running=0
 numbers=()
 while read -r number unit expect reset parameters models extra; do
   case "$number" in ''|\#*) continue ;; esac
-  if [ -n "${wanted// /}" ] && [[ "$wanted" != *" $number "* ]]; then
+  if [ -n "${wanted// /}" ] && [[ "$wanted" != *" $number "* ]] && [[ "$wanted" != *" ${number%%.*} "* ]]; then
     continue
   fi
   numbers+=("$number")
@@ -166,7 +186,7 @@ for number in "${numbers[@]}"; do
   line=$(cat "$out/m$number.result")
   echo "$line"
   count=$((count + 1))
-  verdict=$(echo "$line" | sed -E 's/^mutant [0-9]+: ([a-z]+).*/\1/')
+  verdict=$(echo "$line" | sed -E 's/^mutant [^:]+: ([a-z]+).*/\1/')
   expect=$(echo "$line" | sed -E 's/.*expected ([a-z]+)\).*/\1/')
   [ "$verdict" = "$expect" ] || status=1
 done
