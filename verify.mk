@@ -67,7 +67,7 @@ EQUIV_BUDGET ?= 900
 
 .PHONY: model-test vectors vectors-check unit function early equiv equiv-clones-selftest scan-shift reset-check reset-check-netlist picture \
     vt-share check-final power-reports power-ratios power-targets-selftest macro-power own-checks signoff signoff-2.0 signoff-1.1 signoff-1.0 ci \
-    bist-netlist bist-stuck mutant-equiv
+    bist-netlist bist-stuck mutant-equiv mutant-equiv-lp
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
@@ -175,6 +175,13 @@ macro-power:
 # it. It takes about half an hour, so it stands outside the own checks and CI.
 mutant-equiv:
 	MUTANT_JOBS=4 EQUIV_THREADS=1 EQUIV_BUDGET=$(EQUIV_BUDGET) tools/mutant_equiv.sh $(CHECK_DIR)/mutant_equiv \
+	    || $(PYTHON) scripts/pending_row.py mutant_equiv
+
+# The same for release 2.1's draw on its patched RTL (record M03). About 45 minutes.
+MUTANT_BUDGET ?= 1200
+mutant-equiv-lp: lp-rtl
+	MUTANT_RTL=$(LP_RTL_DIR) MUTANT_LIST=tools/mutant_equiv_lp.txt \
+	    MUTANT_JOBS=4 EQUIV_THREADS=1 EQUIV_BUDGET=$(MUTANT_BUDGET) tools/mutant_equiv.sh $(CHECK_DIR)/mutant_equiv_lp/jobs \
 	    || $(PYTHON) scripts/pending_row.py mutant_equiv
 
 own-checks: reset-check reset-check-netlist scan-shift bist-netlist bist-stuck vt-share check-final equiv \

@@ -15,11 +15,11 @@ def main():
     key = sys.argv[1]
     path = pathlib.Path("signoff/pending")
     rows = path.read_text().splitlines() if path.exists() else []
-    for row in rows:
-        words = row.split(None, 1)
-        if words and words[0] == key:
-            print(f"open, listed in {path}: {row}")
-            return 0
+    listed = [row for row in rows if row.split(None, 1)[:1] == [key]]
+    for row in listed:
+        print(f"open, listed in {path}: {row}")
+    if listed:
+        return 0
     print(f"{key} failed and is not listed in {path}")
     return 1
 
