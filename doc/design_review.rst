@@ -296,3 +296,53 @@ load plus three quarters of idle; cell leakage of about 0.1 mW at TT; the
 measurement windows and the per-access macro energy; a new gate's reset, BIST
 and scan cases, caught by the next-state proof, scan shift and netlist BIST;
 IR drop and SLVT moving the safe way; no leaf pin in the grade's constraints.
+
+Hand-off of releases 2.1 and 1.1
+================================
+
+Before releases 2.1 and 1.1 went to chip integration, the hand-off state was
+reviewed against what an engineer taking the block would ask first. Four gaps
+were found. None of them is a fault in a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - Id
+     - Gap
+     - Fix
+     - Covered by
+   * - R6-1
+     - Release 2.1's flow scripts, stage stamps and power-target setting were
+       changed after its sign-off run, and its final DEF was then rebuilt only
+       from placement, in a working build. Nothing held release 2.1's inputs
+       by content.
+     - Release 2.1's patches, make file, stage scripts and configuration join
+       the content check of released inputs. All four released layouts are
+       rebuilt from synthesis in a clean checkout and compared with their
+       recorded DEF md5.
+     - ``make check-released`` in CI, with a changed input of each release in
+       its self-test; record RB01.
+   * - R6-2
+     - Sign-off's DRC check runs the deck on 65 of the 325 squares of 10 um
+       of the die in each run, weighted towards signal wire. Release 2.1's
+       GDS had 176 squares through the deck, release 1.1's 218, and the
+       window folders of release 1.1's draws were no longer kept.
+     - Further seeds of the check on both GDS files until every square has
+       been through the deck. Seeds are chosen from the windows that each
+       seed cuts, so that each full run adds as many squares as it can.
+     - Records D05 (release 2.1) and D06 (release 1.1), counted by
+       ``scripts/drc_windows.py`` over the kept window folders.
+   * - R6-3
+     - Release 2.1's draw of the mutants check has seven survivors with no
+       equivalence job.
+     - Each survivor is read. One that can reach a port gets a test from the
+       interface specification, seen to fail on the mutant; the rest get an
+       equivalence job on release 2.1's RTL.
+     - Record M03; ``signoff/pending`` lists each survivor left undecided.
+   * - R6-4
+     - The README's status told the history of mends rather than what is
+       closed and open at the hand-off commit.
+     - The status says what is closed and open at the hand-off commit, and
+       the releases table which releases are current.
+     - README.

@@ -41,7 +41,7 @@ reports in the same make: release 2.1 from W10 at `87edabc`, 2.0 from W06 at
 | Always-running clock tree | none | 95 buffers, 1.45 mW (TR01) | 128 buffers, 1.92 mW | \- |
 | Static drop at full load, worst rail | at most 2.4% | 1.47% (estimate) | 1.59% (estimate) | 1.39% (estimate) |
 | SLVT share of cells | at most 28% | 10.08% of 73,557 | 10.17% of 75,322 | 6.63% of 75,112 |
-| DRC / LVS / routing | clean | 0 on 176 of 325 squares (D04) / clean / 0 | 0 on 227 of 325 squares (D03) / clean / 0 | 0 on 218 of 325 (D01) / clean / 0 |
+| DRC / LVS / routing | clean | 0 on 290 of 325 squares (D05) / clean / 0 | 0 on 227 of 325 squares (D03) / clean / 0 | 0 on 291 of 325 squares (D06) / clean / 0 |
 | Equivalence of the routed netlist and its RTL, every x free | proved | proved in two steps, exit 0 and 0 | proved in two steps (E20) | proved |
 | RTL against release 2.0's | only clock gates added | proved equal (PT01) | \- | \- |
 | Frozen ports, pins, pin order, outline | against the release before | 0 changes against 2.0 | 0 changes | 0 changes |
@@ -53,69 +53,60 @@ are abstract, with typical timing only and their specified per-access power.
 
 ## Status
 
-Release 2.1, the grade's power recovery, is **released at commit `083a295`**,
-which holds W10's figures in [runs/signoff.csv](runs/signoff.csv). W10,
-`make signoff --record` from a clean checkout of `87edabc` (record
-[W10](runs/whole_w10.rst)), ended in SIGNOFF PASS on `format_selector_1650_lp`
-(28 passed), and every own check and the power reports with their targets
-passed in the same make (exit 0, 83 minutes). Its final DEF has md5
-`20958062...`; the release 2.0 layout that it rebuilt as its frozen start has
-W06's md5 `b5a54220...`. R05, `signoff run --release` on the same build:
-SIGNOFF PASS, 29 passed, the report's release flag true and the record 27 of
-27 (record [R05](runs/release_r05.rst)). `083a295` differs from `87edabc` only
-in records, pictures, the integration notes and `runs/signoff.csv`, which R05
-read as W10 wrote it.
+The current releases are 2.1 for the 1650 MHz grade and 1.1 for 1.5 GHz.
+Releases 2.0 and 1.0 are superseded and stay buildable. Both current releases
+are signed off: 2.1 by W10 with R05's release bars, 1.1 by W04 with R02's.
+Their hand-off to chip integration is under way, and these are its items.
 
-Closed in 2.1: standard-cell power 10.7% under release 2.0 at full load, 15.9%
-at quarter load and 28.5% at idle, every target of the grade kept; the
-breakdown that set the order ([PB01](runs/power_pb01.rst)); two RTL patches
-that add clock gates in front of held registers, proved equal to release
-2.0's RTL ([PT01](runs/patches_pt01.rst)); tree-stage trials that kept
-release 2.0's tree settings ([TR01](runs/trials_tr01.rst)); the ECO stage's
-repair of the test_mode tree's slews that W09 failed on
-([W09](runs/whole_w09.rst)); the abstract's pins equal to release 2.0's
-(`make lp-compare-lef`, 0 differences); release 2.0's inputs held by content
-in CI. CI builds release 2.1; clean-clone runs with an empty HOME passed at
-`062d2ab` in 26 minutes (C08) and at `e744193` in 25 minutes (C09, final DEF
-md5 `20958062...`, W10's). The review mend `311e5fc` (one buffer-tree walk, per-stage stamps,
-the power targets stated once) rebuilt the same final DEF from placement in
-the working build; no clean-clone CI run was made at it before the stop.
+Closed:
 
-Open, or checked only in part:
+- Every released layout was rebuilt from synthesis in a clean checkout with
+  its recorded final DEF md5: 2.1 `20958062...`, 2.0 `b5a54220...`, 1.1
+  `3c784225...` and 1.0 `1183c42b...` (record [RB01](runs/rebuild_rb01.rst)).
+  The inputs of all four releases, release 2.1's patches, make file, stage
+  scripts and configuration among them, are held by content in CI
+  (`make check-released`, 82 files).
+- Release 2.1's seven surviving mutants were read against its RTL, and none
+  reaches a port. Mutants 101 and 109 are proved equivalent; 3, 6, 28, 96 and
+  108 stay undecided and stand on the pending list, each with its cause
+  (record [M03](runs/mutants_m03.rst)).
 
+Open:
+
+- DRC of the whole die. Sign-off's check runs the deck on 65 of the 325
+  squares of each GDS in a run, weighted towards signal wire, so a square with
+  little wire (over a macro, or on the die's east edge) comes up in about
+  one seed in a hundred. Seeds are therefore chosen from the windows that each
+  one cuts. Release 2.1's GDS has had 290 of 325 squares through the deck,
+  with 0 judged markers (record [D05](runs/drc_d05.rst)). Release 1.1's has
+  had 291 of 325, with 0 judged markers (record [D06](runs/drc_d06.rst)),
+  counted afresh because the window folders of its earlier draws were not
+  kept.
+- The whole sign-off runs at the hand-off commit (`make signoff --record` on
+  release 2.1, then `make signoff-1.1`) wait for the DRC draws.
 - Full-load standard-cell power has 0.14 mW in hand against 20.30 mW, and
-  `power_mw` 0.15 mW against 37.45: any change to the layout must be measured
-  again.
-- Setup at SS has 4.0 ps in hand (desc_ready to the egress head gate's
-  enable) and hold at FF 7.5 ps; no faster clock was tried.
-- Power recovery on slack after routing is a stage of the flow but gave
-  nothing here: the worst slack on the routed wires (2.4 ps by the flow's
-  timer) was under its 3 ps margin, so it resized no cell (TR01).
-- DRC samples windows: 176 of the 325 squares of release 2.1's GDS have been
-  through the deck, with 0 judged markers (record [D04](runs/drc_d04.rst)).
-- Power, drop and macro timing rest on the abstract SRAM models: estimates.
-- Surviving mutants stay open on the pending list: release 2.1's draw has
-  seven (3, 6, 28, 96, 101, 108, 109), for which no equivalence job was
-  written; release 2.0's six stay undecided (record M02).
-- `make signoff-2.0`, `signoff-1.1` and `signoff-1.0` were not run in full at
-  release 2.1's commits. Release 2.0's layout was rebuilt by W10 with its
-  recorded md5; `make eco-layout` in W10's clone at `87edabc` rebuilt releases 1.0 and 1.1 with theirs (`1183c42b...`, `3c784225...`). Their inputs are held by content
-  (`make check-released`).
-- The ungated registers that remain (293, about 0.6 mW at every load) are
-  about 80 small groups of control registers; they were left ungated.
-- Not mended: two loops over the same iterms in the scan stitch script; the
-  clone fault self-test redoes the reference build; the grade's crossings
-  constraints repeat the released file; `make lp-picture` and
-  `grade-picture` draw placement only.
+  `power_mw` 0.15 mW against 37.45. Setup at SS has 4.0 ps in hand
+  (`desc_ready` to the egress head gate's enable) and hold at FF 7.5 ps.
+- Power, drop and macro timing rest on the abstract SRAM models, so they are
+  estimates.
+- Release 2.0's six surviving mutants stay undecided (record M02).
+- Power recovery on slack after routing is a stage of the flow but resized
+  nothing on release 2.1, whose routed slack was under the stage's margin
+  (TR01). The 293 registers left ungated (about 0.6 mW at every load) are
+  some 80 small groups of control registers.
+- Known weaknesses of the scripts: the scan stitch script walks the same
+  pins in two loops, the clone fault self-test redoes its reference build,
+  the grade's crossings constraints repeat the released file, and
+  `make lp-picture` and `grade-picture` draw placement only.
 
 ## Releases
 
-| Release | Commit | Verdict | Closed | Open |
-|---|---|---|---|---|
-| 2.1 | `083a295` | SIGNOFF PASS: W10 (`make signoff --record`, `87edabc`), own checks and power reports with their targets passing; R05 (release bars, the same build): SIGNOFF PASS, 29 passed, record 27 of 27 | standard-cell power 20.16 / 6.82 / 2.26 mW against 20.30 / 7.29 / 2.84, `power_mw` 37.30 against 37.45, at 606 ps with every grade target kept | DRC windows no seed drew; SRAM-model estimates; seven mutants undecided; 0.14 mW in hand at full load |
-| 2.0 | `158afa7` | SIGNOFF PASS: W06 (`make signoff --record`, `9384d34`) and R04 (release bars, `158afa7`), own checks and power reports passing | every check at 606 ps in release 1.1's outline and pins, by implementation alone | DRC windows no seed drew; SRAM-model estimates; six mutants undecided |
-| 1.1 | `0a45f83` | SIGNOFF PASS: W04 (`4f979f9`), R02 (release bars) | the read-pointer ECO, proved with every x free | as 2.0 |
-| 1.0 | `3120db7` | SIGNOFF PASS: W03 (`3506318`), R01 (release bars) | every sign-off check and own check at 1.5 GHz | as 1.1, and the GDS outline layer added in 1.1 |
+| Release | State | Commit | Verdict | Closed | Open |
+|---|---|---|---|---|---|
+| 2.1 | current, 1650 MHz | `083a295` | SIGNOFF PASS: W10 (`make signoff --record`, `87edabc`), own checks and power reports with their targets passing; R05 (release bars, the same build): SIGNOFF PASS, 29 passed, record 27 of 27 | standard-cell power 20.16 / 6.82 / 2.26 mW against 20.30 / 7.29 / 2.84, `power_mw` 37.30 against 37.45, at 606 ps with every grade target kept | DRC squares not yet drawn; SRAM-model estimates; five mutants undecided; 0.14 mW in hand at full load |
+| 2.0 | superseded by 2.1 | `158afa7` | SIGNOFF PASS: W06 (`make signoff --record`, `9384d34`) and R04 (release bars, `158afa7`), own checks and power reports passing | every check at 606 ps in release 1.1's outline and pins, by implementation alone | DRC windows no seed drew; SRAM-model estimates; six mutants undecided |
+| 1.1 | current, 1.5 GHz | `0a45f83` | SIGNOFF PASS: W04 (`4f979f9`), R02 (release bars) | the read-pointer ECO, proved with every x free | DRC squares not yet drawn; SRAM-model estimates; six mutants undecided |
+| 1.0 | superseded by 1.1 | `3120db7` | SIGNOFF PASS: W03 (`3506318`), R01 (release bars) | every sign-off check and own check at 1.5 GHz | as 1.1, and the GDS outline layer added in 1.1 |
 
 ## Documents
 
@@ -143,7 +134,8 @@ OpenROAD, KLayout and its Python module, Verilator, Python 3 with pytest,
     make signoff         # release 2.1 from a clean checkout: the whole sign-off run, own checks, power reports
     make signoff-2.0     # the same for release 2.0 (signoff-1.1, signoff-1.0 for the 1.5 GHz releases)
     make picture         # the layout pictures in doc/
-    make check-released  # the inputs of releases 1.0, 1.1 and 2.0 by content
+    make check-released  # the inputs of releases 1.0, 1.1, 2.0 and 2.1 by content
+    make mutant-equiv-lp # release 2.1's surviving mutants put to the equivalence tool (about 45 minutes)
 
 The checks judge release 2.1 unless `RELEASE=2.0`, `1.1` or `1.0` is given.
 `build/` holds every result and is rebuilt from committed files; on a working
