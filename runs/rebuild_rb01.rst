@@ -4,8 +4,10 @@ RB01: the four released layouts from a clean checkout
 
 Release 2.1's flow scripts, stage stamps and power-target setting were mended
 after its sign-off run W10 (commit ``311e5fc``), and its final DEF was then
-rebuilt only from placement in a working build. At ``e5c21e9``, which adds
-release 2.1's inputs to the content check of released inputs, we cloned the
+rebuilt only from placement in a working build. At the commit that adds
+release 2.1's inputs to the content check of released inputs (made as
+``e5c21e9``, which was lost before it landed; ``ea175ca`` holds the same
+change), we cloned the
 repository into a new folder and rebuilt every released layout from
 synthesis, one make after the other at eight threads:
 

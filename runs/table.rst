@@ -737,7 +737,7 @@ something are beside this table.
      - \-
      - \-
    * - RB01
-     - e5c21e9
+     - ea175ca
      - releases 2.1, 2.0, 1.1 and 1.0 rebuilt from synthesis in a clean clone: each final DEF md5 as recorded (20958062, b5a54220, 3c784225, 1183c42b)
      - \-
      - \-
@@ -748,7 +748,7 @@ something are beside this table.
      - \-
      - ``rebuild_rb01.rst``
    * - M03
-     - a3cda3b
+     - 25def13
      - equivalence jobs of release 2.1's seven surviving mutants on its patched RTL: 101 and 109 proved equivalent, 3, 6, 28, 96 and 108 undecided; none reaches a port by reading; controls differ as they must
      - \-
      - \-
@@ -759,7 +759,7 @@ something are beside this table.
      - \-
      - ``mutants_m03.rst``
    * - D05
-     - d71c5c9
+     - a5def3d
      - DRC check with further seeds on release 2.1's GDS (14 full runs, seeds chosen from the windows of 244 stopped starts): 290 of 325 squares covered with W10 and D04, 0 judged markers
      - \-
      - \-
@@ -770,7 +770,7 @@ something are beside this table.
      - \-
      - ``drc_d05.rst``
    * - D06
-     - d71c5c9
+     - a5def3d
      - DRC check with further seeds on release 1.1's GDS, counted afresh (18 full runs, seeds chosen from the windows of 226 stopped starts): 291 of 325 squares covered, 0 judged markers
      - \-
      - \-
