@@ -331,8 +331,9 @@ were found. None of them is a fault in a layout.
      - Further seeds of the check on both GDS files until every square has
        been through the deck. Seeds are chosen from the windows that each
        seed cuts, so that each full run adds as many squares as it can.
-     - Records D05 (release 2.1) and D06 (release 1.1), counted by
-       ``scripts/drc_windows.py`` over the kept window folders.
+     - Records D05 and D07 (release 2.1) and D06 and D08 (release 1.1),
+       counted by ``scripts/drc_windows.py`` over the kept window folders:
+       325 of 325 squares of each GDS, 0 judged markers.
    * - R6-3
      - Release 2.1's draw of the mutants check has seven survivors with no
        equivalence job.
