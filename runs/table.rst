@@ -802,3 +802,25 @@ something are beside this table.
      - \-
      - \-
      - ``drc_d08.rst``
+   * - W11
+     - 319ed05
+     - make signoff --record from a clean checkout of the hand-off commit, release 2.1, alone: SIGNOFF PASS, 28 passed; own checks and power reports pass; the figures written equal W10's; four released DEFs with their recorded md5
+     - +4.0
+     - 0
+     - +7.5
+     - \-
+     - 0
+     - 73,557
+     - \-
+     - ``whole_w11.rst``
+   * - W12
+     - 319ed05
+     - make signoff-1.1 in W11's clone, alone: SIGNOFF PASS, 30 passed, record 27 of 27; own checks and power reports pass
+     - +21.0
+     - 0
+     - +6.9
+     - \-
+     - 0
+     - 75,112
+     - \-
+     - ``whole_w12.rst``

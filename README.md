@@ -22,7 +22,9 @@ Release 2.0's and 1.1's are [doc/layout_1650.png](doc/layout_1650.png) and
 Each release's figures come from its whole sign-off run, `make signoff` with
 `--record` from a clean checkout, with the project's own checks and power
 reports in the same make: release 2.1 from W10 at `87edabc`, 2.0 from W06 at
-`9384d34`, 1.1 from W04 at `4f979f9`. Records are in [runs/](runs/table.rst).
+`9384d34`, 1.1 from W04 at `4f979f9`. At the hand-off commit `319ed05`, W11
+(release 2.1) and W12 (release 1.1) gave the same figures again. Records are
+in [runs/](runs/table.rst).
 
 | Target | Limit | 2.1 (W10, `87edabc`) | 2.0 (W06, `9384d34`) | 1.1 (W04, `4f979f9`) |
 |---|---|---|---|---|
@@ -41,7 +43,7 @@ reports in the same make: release 2.1 from W10 at `87edabc`, 2.0 from W06 at
 | Always-running clock tree | none | 95 buffers, 1.45 mW (TR01) | 128 buffers, 1.92 mW | \- |
 | Static drop at full load, worst rail | at most 2.4% | 1.47% (estimate) | 1.59% (estimate) | 1.39% (estimate) |
 | SLVT share of cells | at most 28% | 10.08% of 73,557 | 10.17% of 75,322 | 6.63% of 75,112 |
-| DRC / LVS / routing | clean | 0 on 290 of 325 squares (D05) / clean / 0 | 0 on 227 of 325 squares (D03) / clean / 0 | 0 on 291 of 325 squares (D06) / clean / 0 |
+| DRC / LVS / routing | clean | 0 on 325 of 325 squares (D05, D07) / clean / 0 | 0 on 227 of 325 squares (D03) / clean / 0 | 0 on 325 of 325 squares (D06, D08) / clean / 0 |
 | Equivalence of the routed netlist and its RTL, every x free | proved | proved in two steps, exit 0 and 0 | proved in two steps (E20) | proved |
 | RTL against release 2.0's | only clock gates added | proved equal (PT01) | \- | \- |
 | Frozen ports, pins, pin order, outline | against the release before | 0 changes against 2.0 | 0 changes | 0 changes |
@@ -54,18 +56,30 @@ are abstract, with typical timing only and their specified per-access power.
 ## Status
 
 The current releases are 2.1 for the 1650 MHz grade and 1.1 for 1.5 GHz.
-Releases 2.0 and 1.0 are superseded and stay buildable. Both current releases
-are signed off: 2.1 by W10 with R05's release bars, 1.1 by W04 with R02's.
-Their hand-off to chip integration is under way, and these are its items.
+Releases 2.0 and 1.0 are superseded and stay buildable. This is their state at
+the hand-off commit `319ed05`; later commits add records and documents only.
 
 Closed:
 
+- Both current releases are signed off at the hand-off commit, from a clean
+  checkout, alone on the machine: `make signoff SIGNOFF_FLAGS=--record` on
+  release 2.1 ended in SIGNOFF PASS (28 passed) with every own check and the
+  power reports with their targets passing, and wrote W10's figures again
+  (record [W11](runs/whole_w11.rst)); `make signoff-1.1` ended in SIGNOFF PASS
+  with release 1.1's committed figures (record [W12](runs/whole_w12.rst)).
 - Every released layout was rebuilt from synthesis in a clean checkout with
   its recorded final DEF md5: 2.1 `20958062...`, 2.0 `b5a54220...`, 1.1
-  `3c784225...` and 1.0 `1183c42b...` (record [RB01](runs/rebuild_rb01.rst)).
-  The inputs of all four releases, release 2.1's patches, make file, stage
-  scripts and configuration among them, are held by content in CI
-  (`make check-released`, 82 files).
+  `3c784225...` and 1.0 `1183c42b...` (record [RB01](runs/rebuild_rb01.rst),
+  and again in W11's clone). The inputs of all four releases, release 2.1's
+  patches, make file, stage scripts and configuration among them, are held by
+  content in CI (`make check-released`, 82 files).
+- DRC of the whole die. Sign-off's check runs the deck on 65 of the 325
+  squares of each GDS in a run, weighted towards signal wire, so seeds were
+  chosen from the windows that each one cuts. All 325 squares of release
+  2.1's GDS and all 325 of release 1.1's have been through the deck, with 0
+  judged markers (records [D05](runs/drc_d05.rst) and
+  [D07](runs/drc_d07.rst), [D06](runs/drc_d06.rst) and
+  [D08](runs/drc_d08.rst), counted by `scripts/drc_windows.py`).
 - Release 2.1's seven surviving mutants were read against its RTL, and none
   reaches a port. Mutants 101 and 109 are proved equivalent; 3, 6, 28, 96 and
   108 stay undecided and stand on the pending list, each with its cause
@@ -73,39 +87,35 @@ Closed:
 
 Open:
 
-- DRC of the whole die. Sign-off's check runs the deck on 65 of the 325
-  squares of each GDS in a run, weighted towards signal wire, so a square with
-  little wire (over a macro, or on the die's east edge) comes up in about
-  one seed in a hundred. Seeds are therefore chosen from the windows that each
-  one cuts. Release 2.1's GDS has had 290 of 325 squares through the deck,
-  with 0 judged markers (record [D05](runs/drc_d05.rst)). Release 1.1's has
-  had 291 of 325, with 0 judged markers (record [D06](runs/drc_d06.rst)),
-  counted afresh because the window folders of its earlier draws were not
-  kept.
-- The whole sign-off runs at the hand-off commit (`make signoff --record` on
-  release 2.1, then `make signoff-1.1`) wait for the DRC draws.
+- Release 2.1's mutants 3, 6, 28, 96 and 108 and release 2.0's six (3, 6,
+  28, 96, 101, 107; record M02) stay undecided by the equivalence tool; each
+  needs an invariant that holds only while a later register masks the change.
+  The 17 jobs of M03 were not run again after its patches moved to
+  `tests/cases/mutants` (only the unchanged-copy and mutant 109 jobs were).
 - Full-load standard-cell power has 0.14 mW in hand against 20.30 mW, and
   `power_mw` 0.15 mW against 37.45. Setup at SS has 4.0 ps in hand
   (`desc_ready` to the egress head gate's enable) and hold at FF 7.5 ps.
 - Power, drop and macro timing rest on the abstract SRAM models, so they are
   estimates.
-- Release 2.0's six surviving mutants stay undecided (record M02).
 - Power recovery on slack after routing is a stage of the flow but resized
   nothing on release 2.1, whose routed slack was under the stage's margin
   (TR01). The 293 registers left ungated (about 0.6 mW at every load) are
   some 80 small groups of control registers.
+- Release 2.0's GDS has had 227 of 325 squares through the deck (D03); it is
+  superseded by 2.1 and was not drawn further.
 - Known weaknesses of the scripts: the scan stitch script walks the same
   pins in two loops, the clone fault self-test redoes its reference build,
   the grade's crossings constraints repeat the released file, and
-  `make lp-picture` and `grade-picture` draw placement only.
+  `make lp-picture` and `grade-picture` draw placement only. The scripts that
+  started and stopped the DRC seeds and chose them are not committed.
 
 ## Releases
 
 | Release | State | Commit | Verdict | Closed | Open |
 |---|---|---|---|---|---|
-| 2.1 | current, 1650 MHz | `083a295` | SIGNOFF PASS: W10 (`make signoff --record`, `87edabc`), own checks and power reports with their targets passing; R05 (release bars, the same build): SIGNOFF PASS, 29 passed, record 27 of 27 | standard-cell power 20.16 / 6.82 / 2.26 mW against 20.30 / 7.29 / 2.84, `power_mw` 37.30 against 37.45, at 606 ps with every grade target kept | DRC squares not yet drawn; SRAM-model estimates; five mutants undecided; 0.14 mW in hand at full load |
+| 2.1 | current, 1650 MHz | `083a295` | SIGNOFF PASS: W10 (`make signoff --record`, `87edabc`), own checks and power reports with their targets passing; R05 (release bars, the same build): SIGNOFF PASS, 29 passed, record 27 of 27; W11 at the hand-off `319ed05`: SIGNOFF PASS, the same figures | standard-cell power 20.16 / 6.82 / 2.26 mW against 20.30 / 7.29 / 2.84, `power_mw` 37.30 against 37.45, at 606 ps with every grade target kept; every DRC square through the deck | SRAM-model estimates; five mutants undecided; 0.14 mW in hand at full load |
 | 2.0 | superseded by 2.1 | `158afa7` | SIGNOFF PASS: W06 (`make signoff --record`, `9384d34`) and R04 (release bars, `158afa7`), own checks and power reports passing | every check at 606 ps in release 1.1's outline and pins, by implementation alone | DRC windows no seed drew; SRAM-model estimates; six mutants undecided |
-| 1.1 | current, 1.5 GHz | `0a45f83` | SIGNOFF PASS: W04 (`4f979f9`), R02 (release bars) | the read-pointer ECO, proved with every x free | DRC squares not yet drawn; SRAM-model estimates; six mutants undecided |
+| 1.1 | current, 1.5 GHz | `0a45f83` | SIGNOFF PASS: W04 (`4f979f9`), R02 (release bars); W12 at the hand-off `319ed05` | the read-pointer ECO, proved with every x free; every DRC square through the deck | SRAM-model estimates; six mutants undecided |
 | 1.0 | superseded by 1.1 | `3120db7` | SIGNOFF PASS: W03 (`3506318`), R01 (release bars) | every sign-off check and own check at 1.5 GHz | as 1.1, and the GDS outline layer added in 1.1 |
 
 ## Documents
