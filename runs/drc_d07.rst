@@ -13,7 +13,7 @@ The layout
 At ``a5def3d`` the working build was made afresh from synthesis
 (``make lp-layout``, ``make grade-layout``, ``make eco-layout``, eight and
 six threads). Release 2.1's final DEF has W10's md5 (``20958062...``), and
-every run below read the GDS streamed from it, whose SHA-256 each run's
+every full run below read the GDS streamed from it, whose SHA-256 each run's
 report gives as ``1b39b62e...``; ``drc_table.py`` stops on a run that read
 another. At ``319ed05`` a clean clone built the same four final DEFs again
 (2.1 ``20958062...``, 2.0 ``b5a54220...``, 1.1 ``3c784225...``, 1.0
@@ -38,7 +38,7 @@ Choice of seeds
 As in D05: each seed was first started and stopped once its window files
 were cut, its squares named from the files, and the full run was made for
 the seed that added the most squares to those covered or running. We looked at
-the windows of 429 further seeds, among 15 to 692, to choose the 24 full
+the windows of 430 further seeds, among 33 to 692, to choose the 24 full
 runs; the last square, (14, 10), came up in the windows of seed 493 alone among them.
 The full runs went five to nine at a time at ``-j 2`` beside the stopped
 starts, so their times are not the check's own. Each ended in SIGNOFF
@@ -51,6 +51,7 @@ Runs
 
    signoff run signoff/format_selector_1650_lp.toml --only drc --seed N -j 2 --out build/drc_lp_seedN
    python3 scripts/drc_table.py 240.192 123.120 --gds 1b39b62e... "default (D05)=build/drc_win_lp_default" ... "N=build/drc_lp_seedN" ...
+   # drc_table.py runs drc_windows.py and prints its command and count lines:
    python3 scripts/drc_windows.py 240.192 123.120 build/drc_win_lp_default/drc build/drc_win_lp_11/drc build/drc_win_lp_12/drc build/drc_win_lp_13/drc build/drc_win_lp_14/drc build/drc_win_lp_27/drc build/drc_win_lp_42/drc build/drc_win_lp_44/drc build/drc_win_lp_17/drc build/drc_win_lp_16/drc build/drc_win_lp_15/drc build/drc_win_lp_19/drc build/drc_win_lp_30/drc build/drc_win_lp_32/drc build/drc_win_lp_22/drc build/drc_win_lp_62/drc build/drc_win_lp_54/drc build/drc_win_lp_143/drc build/drc_win_lp_260/drc build/drc_lp_seed124/drc build/drc_lp_seed164/drc build/drc_lp_seed189/drc build/drc_lp_seed33/drc build/drc_lp_seed204/drc build/drc_lp_seed184/drc build/drc_lp_seed279/drc build/drc_lp_seed84/drc build/drc_lp_seed105/drc build/drc_lp_seed110/drc build/drc_lp_seed139/drc build/drc_lp_seed142/drc build/drc_lp_seed190/drc build/drc_lp_seed202/drc build/drc_lp_seed214/drc build/drc_lp_seed256/drc build/drc_lp_seed269/drc build/drc_lp_seed285/drc build/drc_lp_seed329/drc build/drc_lp_seed40/drc build/drc_lp_seed401/drc build/drc_lp_seed415/drc build/drc_lp_seed454/drc build/drc_lp_seed493/drc --jobs 7
    drc_windows: not covered: none
    drc_windows: 325 of 325 squares covered by 43 runs

@@ -13,7 +13,7 @@ The layout
 At ``a5def3d`` the working build was made afresh from synthesis
 (``make lp-layout``, ``make grade-layout``, ``make eco-layout``, eight and
 six threads). Release 1.1's final DEF has its recorded md5 (``3c784225...``),
-and every run below read the GDS streamed from it, whose SHA-256 each run's
+and every full run below read the GDS streamed from it, whose SHA-256 each run's
 report gives as ``b84ba234...``; ``drc_table.py`` stops on a run that read
 another. At ``319ed05`` a clean clone built the same four final DEFs again
 (2.1 ``20958062...``, 2.0 ``b5a54220...``, 1.1 ``3c784225...``, 1.0
@@ -39,7 +39,7 @@ Choice of seeds
 As in D05 and D06: each seed was first started and stopped once its window files
 were cut, its squares named from the files, and the full run was made for
 the seed that added the most squares to those covered or running. We looked at
-the windows of 273 further seeds, among 1 to 587, to choose the 21 full
+the windows of 273 further seeds, among 40 to 587, to choose the 21 full
 runs; the last square, (24, 0), came up in the windows of seed 454 alone among them.
 The full runs went five to nine at a time at ``-j 2`` beside the stopped
 starts, so their times are not the check's own. Each ended in SIGNOFF
@@ -52,6 +52,7 @@ Runs
 
    signoff run signoff/format_selector_eco.toml --only drc --seed N -j 2 --out build/drc_eco_seedN
    python3 scripts/drc_table.py 240.192 123.120 --gds b84ba234... "10 (D06)=build/drc_win_eco_10" ... "N=build/drc_eco_seedN" ...
+   # drc_table.py runs drc_windows.py and prints its command and count lines:
    python3 scripts/drc_windows.py 240.192 123.120 build/drc_win_eco_10/drc build/drc_win_eco_7/drc build/drc_win_eco_6/drc build/drc_win_eco_16/drc build/drc_win_eco_9/drc build/drc_win_eco_58/drc build/drc_win_eco_3/drc build/drc_win_eco_28/drc build/drc_win_eco_19/drc build/drc_win_eco_5/drc build/drc_win_eco_53/drc build/drc_win_eco_88/drc build/drc_win_eco_1/drc build/drc_win_eco_108/drc build/drc_win_eco_23/drc build/drc_win_eco_139/drc build/drc_win_eco_143/drc build/drc_win_eco_110/drc build/drc_eco_seed164/drc build/drc_eco_seed312/drc build/drc_eco_seed132/drc build/drc_eco_seed161/drc build/drc_eco_seed309/drc build/drc_eco_seed313/drc build/drc_eco_seed325/drc build/drc_eco_seed326/drc build/drc_eco_seed398/drc build/drc_eco_seed152/drc build/drc_eco_seed189/drc build/drc_eco_seed190/drc build/drc_eco_seed341/drc build/drc_eco_seed346/drc build/drc_eco_seed351/drc build/drc_eco_seed40/drc build/drc_eco_seed401/drc build/drc_eco_seed415/drc build/drc_eco_seed422/drc build/drc_eco_seed454/drc build/drc_eco_seed62/drc --jobs 7
    drc_windows: not covered: none
    drc_windows: 325 of 325 squares covered by 39 runs

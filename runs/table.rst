@@ -782,7 +782,7 @@ something are beside this table.
      - ``drc_d06.rst``
    * - D07
      - a5def3d
-     - DRC check with further seeds on release 2.1's GDS (24 full runs, seeds chosen from the windows of 429 stopped starts), with D05's 19 draws' windows cut again and matching D05 line by line: 325 of 325 squares covered, 0 judged markers
+     - DRC check with further seeds on release 2.1's GDS (24 full runs, seeds chosen from the windows of 430 stopped starts), with D05's 19 draws' windows cut again and matching D05 line by line: 325 of 325 squares covered, 0 judged markers
      - \-
      - \-
      - \-

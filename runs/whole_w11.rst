@@ -23,7 +23,7 @@ after ``319ed05`` change records, the README and the design review only.
 The 25 figures that the run wrote to ``runs/signoff.csv`` are W10's: the
 clone's file did not change (``git status`` clean after the make).
 
-Every figure equals W10's: setup at SS +4.0 ps, hold +7.5 ps (FF) and +7.9
+The figures read here equal W10's too: setup at SS +4.0 ps, hold +7.5 ps (FF) and +7.9
 ps (SS), static drop 1.47% (10.3 mV, estimate), coverage 98.6% of lines and
 98.1% of branches, mutants 90% and 80%, and the default DRC draw 0 judged
 markers (61,599 stock).
