@@ -212,4 +212,5 @@ image: $(FLOW_DIR)/place.odb
 include eco.mk
 include grade.mk
 include lp.mk
+include mend.mk
 include verify.mk

@@ -1,9 +1,10 @@
 # VERIFICATION
 # Reference model, unit benches, the sign-off command and the project's own
 # checks of what sign-off does not measure.
-# The checks judge release 2.1, the power recovery of the 1650 MHz grade, unless RELEASE=2.0 (the grade),
-# RELEASE=1.1 (the functional ECO on release 1.0's layout) or RELEASE=1.0 is given.
-RELEASE ?= 2.1
+# The checks judge release 2.2, the core reset mend of the 1650 MHz grade, unless RELEASE=1.2 (the same mend
+# at 1500 MHz), 2.1 (the power recovery of the grade), 2.0 (the grade), 1.1 (the functional ECO on release
+# 1.0's layout) or 1.0 is given.
+RELEASE ?= 2.2
 RELEASE_MACRO_LIBS := macro-libs
 ifeq ($(RELEASE),1.0)
 SIGNOFF_CONFIG := signoff/format_selector.toml
@@ -43,10 +44,21 @@ MACRO_POWER_FLAGS := --period-ns $(GRADE_PERIOD_NS)
 POWER_RUN_PERIOD := ,period_ns=$(GRADE_PERIOD_NS)
 FINAL_NETLIST := $(GRADE_VIEWS_DIR)/$(TOP).v
 FINAL_DEF := $(GRADE_FINAL_DIR)/$(TOP).def
-else
+else ifeq ($(RELEASE),1.2)
+SIGNOFF_CONFIG := $(R12_CONFIG)
+SIGNOFF_DIR := $(BUILD)/signoff-1.2
+CHECK_DIR := $(BUILD)/checks-1.2
+RELEASE_DESIGN := $(R12_DESIGN)
+RELEASE_STRICT_X := 1
+RELEASE_STAGES := $(R12_SYNTH_DIR)/stages
+RELEASE_LAYOUT := r12-layout
+RELEASE_VIEWS := r12-views
+FINAL_NETLIST := $(R12_VIEWS_DIR)/$(TOP).v
+FINAL_DEF := $(R12_FINAL_DIR)/$(TOP).def
+else ifeq ($(RELEASE),2.1)
 SIGNOFF_CONFIG := $(LP_CONFIG)
-SIGNOFF_DIR := $(BUILD)/signoff
-CHECK_DIR := $(BUILD)/checks
+SIGNOFF_DIR := $(BUILD)/signoff-2.1
+CHECK_DIR := $(BUILD)/checks-2.1
 RELEASE_DESIGN := $(LP_DESIGN)
 RELEASE_STRICT_X := 1
 RELEASE_STAGES := $(LP_SYNTH_DIR)/stages
@@ -60,13 +72,30 @@ POWER_RUN_PERIOD := ,period_ns=$(GRADE_PERIOD_NS)
 POWER_TARGETS := --targets $(LP_POWER_TARGETS)
 FINAL_NETLIST := $(LP_VIEWS_DIR)/$(TOP).v
 FINAL_DEF := $(LP_FINAL_DIR)/$(TOP).def
+else
+SIGNOFF_CONFIG := $(R22_CONFIG)
+SIGNOFF_DIR := $(BUILD)/signoff
+CHECK_DIR := $(BUILD)/checks
+RELEASE_DESIGN := $(R22_DESIGN)
+RELEASE_STRICT_X := 1
+RELEASE_STAGES := $(R22_SYNTH_DIR)/stages
+RELEASE_LAYOUT := r22-layout
+RELEASE_VIEWS := r22-views
+RELEASE_MACRO_LIBS := r22-macro-libs
+RELEASE_CLONED_GATES := allow
+MACRO_POWER_FLAGS := --period-ns $(GRADE_PERIOD_NS)
+POWER_RUN_PERIOD := ,period_ns=$(GRADE_PERIOD_NS)
+# Release 2.2 keeps release 2.1's standard-cell power targets.
+POWER_TARGETS := --targets $(LP_POWER_TARGETS)
+FINAL_NETLIST := $(R22_VIEWS_DIR)/$(TOP).v
+FINAL_DEF := $(R22_FINAL_DIR)/$(TOP).def
 endif
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 6
 EQUIV_BUDGET ?= 900
 
 .PHONY: model-test vectors vectors-check unit function early equiv equiv-clones-selftest scan-shift reset-check reset-check-netlist picture \
-    vt-share check-final power-reports power-ratios power-targets-selftest macro-power own-checks signoff signoff-2.0 signoff-1.1 signoff-1.0 ci \
+    vt-share check-final power-reports power-ratios power-targets-selftest macro-power own-checks signoff signoff-1.2 signoff-2.1 signoff-2.0 signoff-1.1 signoff-1.0 ci \
     bist-netlist bist-stuck mutant-equiv mutant-equiv-lp
 
 model-test:
@@ -86,8 +115,12 @@ function: $(RELEASE_DESIGN)
 
 # The placement that the early run judges is the flow's, before the ECO, so release 1.0's configuration
 # serves release 1.1 too.
-ifeq ($(RELEASE),2.1)
+ifeq ($(RELEASE),2.2)
+early: r22-early
+else ifeq ($(RELEASE),2.1)
 early: lp-early
+else ifeq ($(RELEASE),1.2)
+early: r12-early
 else ifeq ($(RELEASE),2.0)
 early: grade-early
 else
@@ -194,8 +227,10 @@ own-checks: reset-check reset-check-netlist scan-shift bist-netlist bist-stuck v
 # run's figures to runs/signoff.csv, pass or fail; only a passing run's are committed.
 SIGNOFF_FLAGS ?=
 
-# The grade's frozen check starts from release 1.1's final layout, release 2.1's from the grade's.
-FROZEN_START_LAYOUT := $(if $(filter 2.1,$(RELEASE)),grade-layout,$(if $(filter 2.0,$(RELEASE)),eco-layout,gds))
+# Each release's frozen check starts from the final layout of the release that it replaces; release 1.2's from
+# release 1.0's, whose ports, pins and outline release 1.1 kept.
+FROZEN_START := 2.2=lp-layout 2.1=grade-layout 2.0=eco-layout 1.2=eco 1.1=gds 1.0=gds
+FROZEN_START_LAYOUT := $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(FROZEN_START)))
 signoff: $(RELEASE_VIEWS) $(FROZEN_START_LAYOUT) $(RELEASE_MACRO_LIBS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
@@ -203,7 +238,14 @@ signoff: $(RELEASE_VIEWS) $(FROZEN_START_LAYOUT) $(RELEASE_MACRO_LIBS)
 	$(MAKE) -k power-reports RELEASE=$(RELEASE) FULL_POWER_DIR=$(SIGNOFF_DIR)/$(TOP) || status=1; \
 	exit $$status
 
-# Releases 2.0, 1.1 and 1.0, their layouts and their configurations, as they were signed off.
+# Release 1.2, the other current release, and releases 2.1, 2.0, 1.1 and 1.0, their layouts and their
+# configurations, as they were signed off.
+signoff-1.2:
+	$(MAKE) signoff RELEASE=1.2
+
+signoff-2.1:
+	$(MAKE) signoff RELEASE=2.1
+
 signoff-2.0:
 	$(MAKE) signoff RELEASE=2.0
 
@@ -214,29 +256,31 @@ signoff-1.0:
 	$(MAKE) signoff RELEASE=1.0
 
 # CONTINUOUS INTEGRATION
-# The whole list runs on every landing, from a clean checkout. It builds and checks release 2.1, the power
-# recovery of the grade; the released layouts (1.0, 1.1 and 2.0) are no longer rebuilt there, and their inputs
-# are held by content instead.
+# The whole list runs on every landing, from a clean checkout. It builds and checks release 2.2, the core
+# reset mend of the grade; the released layouts (1.0, 1.1, 1.2, 2.0 and 2.1) are not rebuilt there, and their
+# inputs are held by content instead.
 ci:
 	$(MAKE) model-test
 	$(MAKE) vectors-check
 	$(MAKE) unit
-	$(MAKE) eco-test gds-selftest check-released power-targets-selftest
+	$(MAKE) eco-test mend-test gds-selftest check-released power-targets-selftest
 	$(MAKE) reset-check
 	$(MAKE) function
-	$(MAKE) lp-route lp-check-flow lp-check lp-layout check-final vt-share
+	$(MAKE) r22-route r22-check-flow r22-check r22-layout check-final vt-share
 	$(MAKE) early
 	$(MAKE) scan-shift reset-check-netlist bist-netlist bist-stuck
 	$(MAKE) equiv
-	$(MAKE) lp-compare-lef-selftest
+	$(MAKE) r22-compare-lef-selftest
 
 # PICTURE
 # The README's picture of the final layout, cells coloured by unit with the macros and the M9 grid, and the
 # M7 layer alone, where enlarged windows show the reserved tracks free.
+PICTURE_NAMES := 2.2=layout_1650_r22 2.1=layout_1650_lp 2.0=layout_1650 1.2=layout_r12 1.1=layout 1.0=layout
+PICTURE_NAME = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(PICTURE_NAMES)))
 picture: $(RELEASE_LAYOUT)
 	@mkdir -p $(LOG_DIR)
 	$(PYTHON) scripts/layout_image.py $(FINAL_DEF) $(addprefix --lef ,$(PLATFORM_LEFS)) \
-	    $(if $(filter 2.1,$(RELEASE)),--picture doc/layout_1650_lp.png --m7 doc/layout_1650_lp_m7.png,$(if $(filter 2.0,$(RELEASE)),--picture doc/layout_1650.png --m7 doc/layout_1650_m7.png,--picture doc/layout.png --m7 doc/layout_m7.png)) \
+	    --picture doc/$(PICTURE_NAME).png --m7 doc/$(PICTURE_NAME)_m7.png \
 	    $(if $(filter 1.1,$(RELEASE)),--eco doc/layout_eco.png) \
 	    --width 900 > $(LOG_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/picture.log; exit 1; }

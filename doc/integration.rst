@@ -298,8 +298,8 @@ port.
      - clears every core register. Pages, frees, descriptors and replies in
        flight are lost, and a BIST stops with its status cleared. The TAP runs
        on.
-     - two cycles of synchronization and about 260 cycles of bitmap fill, then
-       ``ingress_ready`` and ``free_ready`` rise with every slot free
+     - at most 270 cycles, then ``ingress_ready`` and ``free_ready`` rise
+       with every slot free
    * - ``trst_n`` alone
      - the TAP enters Test-Logic-Reset at once, with or without ``tck``, with
        IDCODE selected and ``tdo`` at 0. The core runs on, a BIST included.
@@ -309,7 +309,9 @@ No port accepts a transfer while the logic behind it is in reset.
 ``ingress_ready``, ``free_ready`` and ``desc_valid`` fall within four cycles of
 ``rst_n`` going low and stay low until the fill after release is done. A beat
 or a free offered in the first cycle of ready is taken. ``rst_n`` may be
-asserted at any time. It enters a two-stage synchronizer, and the views bound
+asserted at any time. A low pulse that spans two rising edges of ``clk`` is
+always a core reset (interface specification, section Reset). It enters a
+two-stage synchronizer, and the views bound
 the path from each reset pin to its synchronizer to one ``clk`` period.
 
 Test

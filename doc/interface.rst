@@ -228,7 +228,8 @@ A region size of 0 or above 8192 means 8192 slots. A write to REGION\ *c*
 sets the class's region number and size and marks slots below the size free
 and all others used, so the class's free count becomes the size. Slots of the
 old region are forgotten: later frees that name the old region are stale. The
-reply leaves once the new bitmap is in place (about 130 cycles).
+reply leaves once the new bitmap is in place (135 cycles after the write's
+beat when nothing is ahead of it).
 
 Descriptor port
 ===============
@@ -361,16 +362,18 @@ A free marks the slot free again. It is ignored, with no other effect, when:
 
 Frees, allocations and region refills are applied one at a time by one
 engine, and a free is judged against the region that is current when it is
-applied. Their order is:
+applied. Frees are applied in the order taken. Their order against the
+others is:
 
 - a free taken before a page's last beat is applied before that page's
   allocation;
 - a free taken after a page's last beat and before its descriptor may be
   applied before or after the page's allocation, so the page may or may not
   get the freed slot;
-- a free taken within 64 cycles before a region write's beat, or between the
-  beat and the write's reply, may be applied before or after the refill. A free
-  taken earlier is applied before the refill.
+- a free taken within 64 cycles before a configuration packet's beat, or
+  between the beat and its reply, may be applied before or after the packet
+  acts (for a region write, before or after its refill). A free taken earlier
+  is applied before it.
 
 ``free_ready`` stays high while the four-entry free queue has room.
 
@@ -386,10 +389,12 @@ Reset
      - ``ingress_ready``, ``free_ready`` and ``desc_valid`` fall within four
        cycles and stay low. Pages, frees, descriptors and replies not yet taken
        are lost. Registers return to their reset values. A BIST stops and its
-       status clears. The TAP is not affected.
+       status clears. The TAP is not affected. A low pulse that spans two
+       rising edges of ``clk`` is always a core reset; a shorter one is a core
+       reset or none.
    * - ``rst_n`` rises
-     - after two cycles of synchronization and about 260 cycles of bitmap fill,
-       ``ingress_ready`` and ``free_ready`` rise. Every slot of every class is
+     - at most 270 cycles after ``rst_n`` rises, ``ingress_ready`` and
+       ``free_ready`` rise. Every slot of every class is
        free. A beat or free offered in the first cycle of ready is taken.
    * - ``trst_n`` low
      - the TAP enters Test-Logic-Reset at once, with or without ``tck``, and
@@ -449,7 +454,9 @@ Test access port
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, except that
 ``tdo`` changes on the rising edge of ``tck``, half a cycle ahead of the
-standard's falling edge. A master that samples ``tdo`` on the rising edge sees
+standard's falling edge, that the controller ignores the first two rising
+edges of ``tck`` after ``trst_n`` rises, and that the IDCODE's manufacturer
+identity (bits 11:1) is 0. A master that samples ``tdo`` on the rising edge sees
 the same bits. Outside Shift-IR and Shift-DR, ``tdo`` is 0. Capture-IR loads
 ``0001``.
 
@@ -474,13 +481,20 @@ the same bits. Outside Shift-IR and Shift-DR, ``tdo`` is 0. Capture-IR loads
 
 Loading BIST_RUN (Update-IR) requests a BIST. The request stays up while
 BIST_RUN is the instruction, and another instruction must be loaded before
-BIST_RUN requests another run. A request that comes before the bitmap fill
-after reset is done waits for it.
+BIST_RUN requests another run. A core reset cancels a request made before it,
+even with BIST_RUN still loaded. A request made while ``rst_n`` is low or
+during the fill waits for the fill. A request made during a run starts another
+run when that one ends. When a request waits for the fill, ``ingress_ready``
+and ``free_ready`` are high for one cycle as the fill ends. A page begun in
+that cycle finishes entering before the drain, and a free taken then is
+applied.
 
-A requested BIST holds ``free_ready`` low at once, lets the page in progress
+A requested BIST holds ``free_ready`` low within seven cycles of ``clk`` after
+the Update-IR edge, lets the page in progress
 finish entering (up to its beat 63), then holds ``ingress_ready`` low and waits
 for every page and configuration packet already taken to leave as a descriptor
-or reply. Then it tests every macro, in about 2,700 cycles of ``clk``.
+or reply. Then it tests every macro, and done rises at most 2,700 cycles of
+``clk`` after the last descriptor or reply has left.
 ``desc_valid`` stays low during the test. Frees are held from the start because
 a steady stream of them would keep the allocator busy and the drain would never
 end, while no page ever waits for a free.

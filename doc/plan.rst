@@ -338,7 +338,9 @@ Every register uses the rising edge, including the one that drives ``tdo``.
 
 The core's reset ``rst_n`` is synchronized by two plain flip-flops and then
 distributed as a synchronous reset through a register in each unit, so every
-core register is scannable. The TAP must reset while TCK is stopped, so its
+core register is scannable. The core reset register holds for at least two
+cycles, so each unit's reset, one cycle later, overlaps it even when ``rst_n``
+is seen low at a single edge. The TAP must reset while TCK is stopped, so its
 registers are reset asynchronously from ``trst_n`` through an
 assert-asynchronously, release-synchronously synchronizer. Those registers are
 not on the scan chains.
@@ -403,7 +405,9 @@ BIST sequence
 
 1. The TAP instruction BIST_RUN raises a request level, which the core sees
    through a two-stage synchronizer. A rising edge starts the sequence once the
-   bitmap fill after reset is done.
+   bitmap fill after reset is done. Through a core reset the edge register
+   keeps the level that the reset met, so a request made during the reset
+   waits for the fill and one made before it is cancelled.
 2. ``free_ready`` falls at once. A steady stream of frees would otherwise keep
    the allocator busy, and no page ever waits for a free.
 3. The ingress keeps taking beats until the page it has begun has its beat 63,
@@ -476,7 +480,9 @@ ingress and the probe take exactly 512 cycles a page, so one page every 512
 cycles has no margin: a bubble at a page boundary is a throughput failure.
 
 Latency is counted from the last beat's handshake to the descriptor's. The
-limit is the page period plus 88 cycles, 600 at 8 lanes.
+limit is the page period plus 88 cycles, 600 at 8 lanes. It holds while
+``desc_ready`` stays high and no region write has been taken since the block
+was last idle, with frees, reads and reserved beats at any rate.
 
 .. list-table::
    :header-rows: 1
@@ -776,3 +782,31 @@ the three standard-cell figures over its target as well as on the two ratios,
 because the goal on ``power_mw`` alone lets idle or quarter load miss.
 Releases 1.0, 1.1 and 2.0 keep building, and their inputs are held by content
 (``make check-released``).
+
+Releases 1.2 and 2.2
+====================
+
+Releases 1.2 and 2.2 are releases 1.1 and 2.1 with the core reset mend, in
+the same outline, pins and pin order. Each is laid out anew by the flow of the
+release it replaces: release 1.2 by the 1500 MHz flow at 666 ps, release 2.2
+by release 2.1's flow and settings at 606 ps. Every target of the release it
+replaces is kept, release 2.1's power targets included.
+
+The mend is one patch in ``eco/reset/``, applied after the release's own
+patches to a copy of the frozen RTL. It changes two things:
+
+- The core reset register takes ``~rst_n_sync | ~rst_n_held``, where
+  ``rst_n_held`` is the synchronized reset one cycle later, so a core reset
+  lasts at least two cycles. The fill after release takes one cycle more.
+- The BIST request's edge register, through a core reset, keeps its value
+  only while the synchronized request stays high. A BIST_RUN loaded before the
+  reset then starts no run, and one loaded while ``rst_n`` is low is seen as a
+  rising edge after the reset.
+
+``make mend-test`` runs the benches of ``tests/reset`` on release 1.1's RTL,
+where they must fail, and on releases 1.2's and 2.2's, where they must pass.
+Each release has its own configuration (``signoff/format_selector_r12.toml``,
+``signoff/format_selector_1650_r22.toml``), build folder (``build/r12``,
+``build/r22``) and make rules (``mend.mk``). Its frozen table starts from the
+final layout of the release it replaces and keeps ports, pins, pin order and
+outline.
