@@ -27,9 +27,10 @@ R22_SYNTH_DIR := $(R22_DIR)/synth
 
 R12_MAKE = $(MAKE) --no-print-directory BUILD=$(R12_DIR) DESIGN_JSON=$(R12_DESIGN) \
     FLOW_CONFIG=$(R12_CONFIG) FLOW_CONFIG_NAME=$(R12_CONFIG_NAME)
-# Release 2.1's settings, then release 2.2's folder, description and configuration, which take precedence.
+# Release 2.1's settings, then release 2.2's folder, description, configuration and hold pins of the ECO
+# stage, which take precedence.
 R22_MAKE = $(LP_MAKE) BUILD=$(R22_DIR) DESIGN_JSON=$(R22_DESIGN) \
-    FLOW_CONFIG=$(R22_CONFIG) FLOW_CONFIG_NAME=$(R22_CONFIG_NAME)
+    FLOW_CONFIG=$(R22_CONFIG) FLOW_CONFIG_NAME=$(R22_CONFIG_NAME) FLOW_ECO_HOLD_PINS=flow/r22/eco_hold_pins.txt
 
 .PHONY: r12-rtl r12-synth r12-place r12-route r12-layout r12-views r12-check-flow r12-picture r12-compare-lef \
     r22-rtl r22-synth r22-place r22-route r22-layout r22-views r22-check-flow r22-macro-libs r22-picture \
