@@ -182,7 +182,7 @@ check-flow-selftest: $(FLOW_DIR)/route.odb
 check: $(FLOW_DIR)/place.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/place.def --platform $(PLATFORM_DIR)
 
-# The inputs of releases 1.0, 1.1, 2.0 and 2.1 (RTL, patches, constraints, layout scripts, settings and
+# The inputs of releases 1.0 to 2.2 (RTL, patches, constraints, layout scripts, settings and
 # configurations) against the committed manifest; the self-test changes one input of each release in turn.
 check-released:
 	$(PYTHON) scripts/check_released.py

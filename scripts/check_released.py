@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the inputs of the released layouts (releases 1.0, 1.1, 2.0 and 2.1) to the committed manifest of their content hashes."""
+"""Hold the inputs of the released layouts (releases 1.0, 1.1, 1.2, 2.0, 2.1 and 2.2) to the committed manifest of their content hashes."""
 import argparse
 import hashlib
 import pathlib
@@ -55,6 +55,14 @@ RELEASES = {
         "lp.mk",
         "flow/lp/*",
         "signoff/format_selector_1650_lp.toml",
+    ],
+    # The core reset mend of releases 1.1 and 2.1: its patch, make file, hold pins and configurations
+    "1.2 and 2.2": [
+        "eco/reset/*.patch",
+        "mend.mk",
+        "flow/r22/*",
+        "signoff/format_selector_r12.toml",
+        "signoff/format_selector_1650_r22.toml",
     ],
 }
 PATTERNS = [pattern for patterns in RELEASES.values() for pattern in patterns]
