@@ -99,3 +99,53 @@ format_selector_1650_lp,setup_slack_ns,0.004014
 format_selector_1650_lp,synth_cells,54939
 format_selector_1650_lp,timed_endpoints,119387
 format_selector_1650_lp,wire_length_um,499193
+format_selector_1650_r22,bench_cycles,25573
+format_selector_1650_r22,bench_descriptor_latency_cycles,549
+format_selector_1650_r22,bench_idle_end_ns,9390.9
+format_selector_1650_r22,bench_idle_start_ns,279.7
+format_selector_1650_r22,bench_lanes,8
+format_selector_1650_r22,bench_page_interval_cycles,512
+format_selector_1650_r22,bench_quarter_end_ns,12691.2
+format_selector_1650_r22,bench_quarter_start_ns,280.3
+format_selector_1650_r22,bench_workload_end_ns,15163.9
+format_selector_1650_r22,bench_workload_start_ns,2154.9
+format_selector_1650_r22,cell_area_um2,11459.3
+format_selector_1650_r22,core_area_um2,28124.2
+format_selector_1650_r22,die_area_um2,29572.4
+format_selector_1650_r22,excepted_endpoints,186
+format_selector_1650_r22,exceptions,13
+format_selector_1650_r22,hold_slack_ns,0.005941
+format_selector_1650_r22,latency_excess_times_lanes,3688
+format_selector_1650_r22,max_delays_ns,0.606
+format_selector_1650_r22,page_interval_times_lanes,4096
+format_selector_1650_r22,period_ns,0.606
+format_selector_1650_r22,power_mw,37.3068
+format_selector_1650_r22,setup_slack_ns,0.001523
+format_selector_1650_r22,synth_cells,55708
+format_selector_1650_r22,timed_endpoints,119394
+format_selector_1650_r22,wire_length_um,507901
+format_selector_r12,bench_cycles,25557
+format_selector_r12,bench_descriptor_latency_cycles,549
+format_selector_r12,bench_idle_end_ns,10310
+format_selector_r12,bench_idle_start_ns,296.7
+format_selector_r12,bench_lanes,8
+format_selector_r12,bench_page_interval_cycles,512
+format_selector_r12,bench_quarter_end_ns,13937
+format_selector_r12,bench_quarter_start_ns,297.4
+format_selector_r12,bench_workload_end_ns,16654.7
+format_selector_r12,bench_workload_start_ns,2357.6
+format_selector_r12,cell_area_um2,11376.1
+format_selector_r12,core_area_um2,28124.2
+format_selector_r12,die_area_um2,29572.4
+format_selector_r12,excepted_endpoints,186
+format_selector_r12,exceptions,13
+format_selector_r12,hold_slack_ns,0.006761
+format_selector_r12,latency_excess_times_lanes,3688
+format_selector_r12,max_delays_ns,0.666
+format_selector_r12,page_interval_times_lanes,4096
+format_selector_r12,period_ns,0.666
+format_selector_r12,power_mw,36.0165
+format_selector_r12,setup_slack_ns,0.021285
+format_selector_r12,synth_cells,54944
+format_selector_r12,timed_endpoints,119038
+format_selector_r12,wire_length_um,479519

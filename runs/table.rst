@@ -824,3 +824,47 @@ something are beside this table.
      - 75,112
      - \-
      - ``whole_w12.rst``
+   * - RS01
+     - f1e54cc
+     - core reset mend: benches fail on releases 1.1's and 2.1's RTL and pass on 1.2's and 2.2's; releases 2.2 and 1.2 laid out anew in the working build (ECO stage report)
+     - +2.76 / +18.26
+     - 0
+     - +5.04 / +8.01
+     - \-
+     - 0
+     - 73,702 / 73,680
+     - \-
+     - ``mend_rs01.rst``
+   * - W13
+     - f1e54cc
+     - make signoff --record from a clean checkout, release 2.2: SIGNOFF PASS, 28 passed, own checks and power reports pass; hold at FF +3.9 ps on desc_ready to u_egress.buffer_count[0], under the 5 ps kept, so the ECO stage pads it
+     - +1.7
+     - 0
+     - +3.9
+     - \-
+     - 0
+     - 73,702
+     - \-
+     - ``whole_w13.rst``
+   * - W14
+     - 1b121a5
+     - make signoff-1.2 --record from a clean checkout: SIGNOFF PASS, 28 passed, own checks and power reports pass
+     - +21.3
+     - 0
+     - +6.8
+     - \-
+     - 0
+     - 73,680
+     - \-
+     - ``whole_w14.rst``
+   * - W15
+     - 1b121a5
+     - make signoff --record from a clean checkout, release 2.2 with the hold pad: SIGNOFF PASS, 28 passed, own checks and power reports with release 2.1's targets pass
+     - +1.5
+     - 0
+     - +5.9
+     - \-
+     - 0
+     - 73,710
+     - \-
+     - ``whole_w15.rst``
