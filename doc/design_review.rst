@@ -347,3 +347,50 @@ were found. None of them is a fault in a layout.
      - The status says what is closed and open at the hand-off commit, and
        the releases table which releases are current.
      - README.
+
+Core reset faults (releases 1.2 and 2.2)
+========================================
+
+Two faults of the frozen RTL were found in both current releases, each on
+input that the interface specification allows, and eleven rules of the
+specification that a reader had to guess.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 30 24
+
+   * - Id
+     - Gap
+     - Fix
+     - Covered by
+   * - R7-1
+     - A low ``rst_n`` seen at one ``clk`` edge gave one cycle of
+       ``core_rst``. The word bus stage and ``datapath_busy`` reset from it
+       and the units one cycle later, so the resets did not overlap and a
+       word crossed between them: stalls, wrong descriptors, late ones.
+     - ``core_rst`` lasts at least two cycles, so every unit's reset
+       overlaps it.
+     - ``tests/reset/reset_pulse_tb.sv`` in ``make mend-test``, seen to fail
+       on releases 1.1's and 2.1's RTL; record RS01.
+   * - R7-2
+     - The BIST request's edge register reset to 1, so BIST_RUN loaded
+       while ``rst_n`` was low never ran.
+     - Through a core reset the edge register keeps its level only while
+       the request stays high.
+     - ``tests/reset/bist_request_reset_tb.sv`` in ``make mend-test``; record
+       RS01.
+   * - R7-3
+     - The interface specification left open the order among frees, frees
+       against register reads, the width of an ``rst_n`` pulse, the fill and
+       reply times, the TAP's departures from IEEE 1149.1, requests across a
+       core reset, during a run and while they wait for the fill, and the
+       bounds on ``free_ready`` and done; the plan did not say when the
+       latency limit holds.
+     - Each rule is stated once, in the section where a reader looks for it.
+     - The core reset benches check the bounds that they touch (fill, seven
+       cycles to ``free_ready`` low, 2,700 cycles to done).
+   * - R7-4
+     - Both faults are in the frozen RTL, which both current releases carry.
+     - Releases 1.2 and 2.2, each laid out anew with the mend, each with its
+       own configuration and whole sign-off run.
+     - Records W13 and W14.

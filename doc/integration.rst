@@ -11,8 +11,9 @@ specification, and the design behind it in the plan. Release 1.1 is signed
 off by run W04 (SIGNOFF PASS), and the project overview, sections Status and
 Releases, lists what is still open. Release 2.0 is a 1650 MHz grade of
 release 1.1 for the same place in the chip, and release 2.1 is that grade with
-less standard-cell power. Their sections at the end give what each changes,
-and everything else here holds for them as written.
+less standard-cell power. Releases 1.2 and 2.2, the current ones, are 1.1 and
+2.1 with the core reset mend. Their sections at the end give what each
+changes, and everything else here holds for them as written.
 
 Figures name the run that produced them (see the runs table). Release 1.1's
 layout is X05: the layout of release 1.0 (run H05, of commit 3506318) with the
@@ -648,3 +649,82 @@ Hand-off views of release 2.1 are built by ``make lp-views`` into
 parasitics, constraints of each mode), and ``make lp-layout`` builds the final
 layout into ``build/lp/flow/final``. ``make picture`` draws
 ``doc/layout_1650_lp.png`` and ``doc/layout_1650_lp_m7.png``.
+
+Core reset mend (releases 1.2 and 2.2)
+======================================
+
+Releases 1.2 and 2.2 are releases 1.1 and 2.1 with the core reset mend, each
+laid out anew in the same outline, pins, pin order, bumps, grid and reserved
+M7 tracks, with the same clock, scan, TAP and BIST. Sign-off's frozen check
+holds ports, pins, pin order and outline against the layout that each
+replaces (release 1.0's for 1.2, whose pins release 1.1 kept), and each
+abstract is byte-identical to the one before (``make r12-compare-lef`` and
+``make r22-compare-lef``: 771 pins and 844 shapes, 0 differences). The
+figures of this section come from runs W14 (release 1.2) and W15 (release
+2.2), ``make signoff`` with ``--record`` from a clean checkout of
+``1b121a5``.
+
+The function differs only around a core reset:
+
+- a low ``rst_n`` that spans two rising edges of ``clk`` is always a full
+  core reset, and a shorter one is a full core reset or none;
+- ``ingress_ready`` and ``free_ready`` rise 262 cycles after ``rst_n``
+  rises, one cycle later than in releases 1.1 and 2.1;
+- BIST_RUN loaded while ``rst_n`` is low runs after the fill, and one loaded
+  before a core reset is cancelled by it.
+
+To use a new release in place of the old one, the chip changes only its
+timing and power views (the same names, under ``build/r12/views`` and
+``build/r22/views``; the constraints are the replaced release's, byte for
+byte), the supply current below, and the clock tree's balance against the new
+insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.2 (W15)
+     - Release 2.1 (W10)
+     - Release 1.2 (W14)
+     - Release 1.1 (W04)
+   * - ``clk`` insertion in the timing views, SS / TT / FF (ps)
+     - 331.7 to 383.7 / 241.1 to 282.7 / 189.7 to 224.8
+     - 312.4 to 373.0 / 227.1 to 270.6 / 178.8 to 213.6
+     - 354.3 to 398.7 / 263.2 to 294.3 / 210.1 to 235.5
+     - 332.1 to 390.6 / 244.8 to 286.9 / 194.2 to 229.7
+   * - Mean clock arrival at registers, SS / TT / FF (ps)
+     - 357.1 / 262.5 / 208.2
+     - 342.4 / 251.0 / 198.3
+     - 395.1 / 289.8 / 229.8
+     - 358.8 / 264.2 / 210.2
+   * - Worst port register off the mean, SS
+     - +13.4 of 30.3 ps
+     - +25.5 of 30.3 ps
+     - +12.5 of 33.3 ps
+     - +13.9 of 33.3 ps
+   * - Setup slack at SS, ``func`` and ``bist``; hold at FF, every mode
+     - +1.5 ps; +5.9 ps
+     - +4.0 ps; +7.5 ps
+     - +21.3 ps; +6.8 ps
+     - +21.0 ps; +6.9 ps
+   * - Power at full load, TT, of which macros (estimate)
+     - 37.31 mW, 17.13 mW
+     - 37.30 mW, 17.14 mW
+     - 36.02 mW, 15.66 mW
+     - 36.22 mW
+   * - Standard-cell power at full and quarter load and idle
+     - 20.18 / 7.11 / 2.66 mW
+     - 20.16 / 6.82 / 2.26 mW
+     - 20.36 / 7.20 / 2.69 mW
+     - 20.55 / 7.30 / 2.76 mW
+   * - Static drop at full load, VDD / VSS (limit 2.4%, estimate)
+     - 1.27% / 1.15%
+     - 1.47% / 1.31%
+     - 1.51% / 1.21%
+     - 1.39% (worst rail)
+
+Hand-off views are built by ``make r22-views`` and ``make r12-views`` into
+``build/r22/views`` and ``build/r12/views``, and ``make r22-layout`` and
+``make r12-layout`` build the final layouts into ``build/r22/flow/final`` and
+``build/r12/flow/final``. ``make picture`` draws ``doc/layout_1650_r22.png``
+(``RELEASE=1.2``: ``doc/layout_r12.png``).

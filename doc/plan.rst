@@ -789,7 +789,8 @@ Releases 1.2 and 2.2
 Releases 1.2 and 2.2 are releases 1.1 and 2.1 with the core reset mend, in
 the same outline, pins and pin order. Each is laid out anew by the flow of the
 release it replaces: release 1.2 by the 1500 MHz flow at 666 ps, release 2.2
-by release 2.1's flow and settings at 606 ps. Every target of the release it
+by release 2.1's flow and settings at 606 ps, with one register pin padded for
+hold in its ECO stage (``flow/r22/eco_hold_pins.txt``). Every target of the release it
 replaces is kept, release 2.1's power targets included.
 
 The mend is one patch in ``eco/reset/``, applied after the release's own
