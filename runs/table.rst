@@ -868,3 +868,14 @@ something are beside this table.
      - 73,710
      - \-
      - ``whole_w15.rst``
+   * - D09
+     - 1b121a5
+     - DRC check with seeds 1 to 4 on release 2.2's GDS and 1 to 3 on release 1.2's, in the working build: 189 and 174 of 325 squares covered with W15's and W14's own runs, 0 judged markers
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``drc_d09.rst``

@@ -44,7 +44,7 @@ are in [runs/](runs/table.rst).
 | Standard-cell power, idle | 2.1 and 2.2: at most 2.84 mW; all: at most 15% of full | 2.66 mW, 13.2% | 2.69 mW, 13.2% | 2.26 mW, 11.2% | 2.76 mW, 13.4% |
 | Static drop at full load, worst rail | at most 2.4% | 1.27% (estimate) | 1.51% (estimate) | 1.47% (estimate) | 1.39% (estimate) |
 | SLVT share of cells | at most 28% | 10.85% of 73,710 | 7.04% of 73,680 | 10.08% of 73,557 | 6.63% of 75,112 |
-| DRC / LVS / routing | clean | 0 on the 65 of 325 squares that the run draws / clean / 0 | 0 on the 65 of 325 squares that the run draws / clean / 0 | 0 on 325 of 325 squares (D05, D07) / clean / 0 | 0 on 325 of 325 squares (D06, D08) / clean / 0 |
+| DRC / LVS / routing | clean | 0 on 189 of 325 squares (W15, D09) / clean / 0 | 0 on 174 of 325 squares (W14, D09) / clean / 0 | 0 on 325 of 325 squares (D05, D07) / clean / 0 | 0 on 325 of 325 squares (D06, D08) / clean / 0 |
 | Equivalence of the routed netlist and its RTL, every x free | proved | proved in two steps, exit 0 and 0 | proved, exit 0 | proved in two steps, exit 0 and 0 | proved |
 | Frozen ports, pins, pin order, outline | against the release before | 0 changes against 2.1 | 0 changes against 1.0 (1.1's pins) | 0 changes against 2.0 | 0 changes |
 | Core reset benches (`make mend-test`) | pass on the mend, fail without it | pass | pass | fail, as they must | fail, as they must |
@@ -94,8 +94,9 @@ Closed:
 Open:
 
 - DRC: sign-off's check runs the deck on 65 of the 325 squares of each GDS
-  in a run. Releases 1.2's and 2.2's GDS have had only the squares of their
-  own runs through it, with 0 judged markers; releases 2.1's and 1.1's had
+  in a run. With further seeds, 189 squares of release 2.2's GDS and 174 of
+  release 1.2's have been through it, with 0 judged markers (record
+  [D09](runs/drc_d09.rst)); the rest have not. Releases 2.1's and 1.1's had
   all 325 (D05 to D08).
 - The mutants check drew the same survivors as before: 3, 6, 28, 96, 101,
   108 and 109 on release 2.2 (as on 2.1; M03 proved 101 and 109 equivalent on
@@ -135,8 +136,8 @@ Open:
 
 | Release | State | Commit | Verdict | Closed | Open |
 |---|---|---|---|---|---|
-| 2.2 | current, 1650 MHz | `1b121a5` | SIGNOFF PASS: W15 (`make signoff --record`, `1b121a5`), own checks and power reports with release 2.1's targets passing | the core reset mend, at 606 ps with every target of release 2.1 kept | DRC squares beyond the run's own; SRAM-model estimates; mutants undecided |
-| 1.2 | current, 1.5 GHz | `1b121a5` | SIGNOFF PASS: W14 (`make signoff-1.2 --record`, `1b121a5`), own checks and power reports passing | the core reset mend at 666 ps | DRC squares beyond the run's own; SRAM-model estimates; six mutants undecided |
+| 2.2 | current, 1650 MHz | `1b121a5` | SIGNOFF PASS: W15 (`make signoff --record`, `1b121a5`), own checks and power reports with release 2.1's targets passing | the core reset mend, at 606 ps with every target of release 2.1 kept | 136 DRC squares not drawn; SRAM-model estimates; mutants undecided |
+| 1.2 | current, 1.5 GHz | `1b121a5` | SIGNOFF PASS: W14 (`make signoff-1.2 --record`, `1b121a5`), own checks and power reports passing | the core reset mend at 666 ps | 151 DRC squares not drawn; SRAM-model estimates; six mutants undecided |
 | 2.1 | superseded by 2.2 | `083a295` | SIGNOFF PASS: W10 (`87edabc`), R05 (release bars); W11 at `319ed05` | standard-cell power under its targets; every DRC square through the deck | the core reset faults |
 | 2.0 | superseded by 2.1 | `158afa7` | SIGNOFF PASS: W06 (`9384d34`), R04 (release bars) | every check at 606 ps in release 1.1's outline and pins | the core reset faults; DRC windows no seed drew |
 | 1.1 | superseded by 1.2 | `0a45f83` | SIGNOFF PASS: W04 (`4f979f9`), R02 (release bars); W12 at `319ed05` | the read-pointer ECO, proved with every x free; every DRC square through the deck | the core reset faults |
