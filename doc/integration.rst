@@ -664,14 +664,12 @@ figures of this section come from runs W14 (release 1.2) and W15 (release
 2.2), ``make signoff`` with ``--record`` from a clean checkout of
 ``1b121a5``.
 
-The function differs only around a core reset:
-
-- a low ``rst_n`` that spans two rising edges of ``clk`` is always a full
-  core reset, and a shorter one is a full core reset or none;
-- ``ingress_ready`` and ``free_ready`` rise 262 cycles after ``rst_n``
-  rises, one cycle later than in releases 1.1 and 2.1;
-- BIST_RUN loaded while ``rst_n`` is low runs after the fill, and one loaded
-  before a core reset is cancelled by it.
+The function differs only around a core reset, as the interface
+specification's sections Reset and Test access port give it: a short
+``rst_n`` pulse that the block takes is a full core reset, BIST_RUN loaded
+while ``rst_n`` is low runs after the fill, and ``ingress_ready`` and
+``free_ready`` rise one cycle later after a reset than in releases 1.1 and
+2.1.
 
 To use a new release in place of the old one, the chip changes only its
 timing and power views (the same names, under ``build/r12/views`` and

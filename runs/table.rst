@@ -879,3 +879,14 @@ something are beside this table.
      - \-
      - \-
      - ``drc_d09.rst``
+   * - C11
+     - 646ddb0
+     - .ci/run from a clean clone with an empty HOME, release 2.2 and the core reset benches in CI, beside W14 and W15: passed in 1,703 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

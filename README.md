@@ -63,12 +63,9 @@ documents.
 
 Closed:
 
-- Two faults of the frozen RTL, carried by releases 1.1 and 2.1, are mended
-  in releases 1.2 and 2.2 by one patch (`eco/reset/core_reset.patch`): a low
-  `rst_n` seen at a single `clk` edge gave a one-cycle core reset that the
-  units' own reset registers did not overlap, so a word crossed between them
-  and the block stalled or gave wrong descriptors; and BIST_RUN loaded while
-  `rst_n` was low never ran. The benches of `tests/reset` fail on releases
+- Releases 1.2 and 2.2 carry the core reset mend (`eco/reset/core_reset.patch`):
+  a core reset lasts at least two cycles, and BIST_RUN loaded while `rst_n`
+  is low runs after the fill. The benches of `tests/reset` fail on releases
   1.1's and 2.1's RTL and pass on 1.2's and 2.2's (`make mend-test`, in CI;
   record [RS01](runs/mend_rs01.rst)).
 - Both new releases are signed off from a clean checkout of `1b121a5`:
